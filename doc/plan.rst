@@ -1,0 +1,187 @@
+Ray engine plan
+===============
+
+The ray engine turns endpoint and cluster geometry into tap coefficients for
+four radio links. Each update it advances 64 clusters, traces 1,024 rays (256
+a link, 16 a cluster) from each link's transmitter through a ray point to its
+receiver, and adds every ray into two adjacent taps of its link's 64-tap delay
+line. One ray enters the pipeline every core cycle. The block is hardened flat
+in ASAP7 at 1105.92 MHz with nine SRAM macros. Everything seen at the ports is
+specified in :doc:`interface`. This document covers how the block is built.
+
+Targets
+-------
+
+==================================  ==========================================
+Item                                Target
+==================================  ==========================================
+Core clock                          1105.92 MHz (904.2 ps) at SS, 0.63 V, 100 C
+Hold                                at FF as well
+Fabric clock                        400 MHz, asynchronous to the core clock
+Clock uncertainty                   27 ps setup, 10 ps hold
+Input stream budget                 1.1 ns
+Tap stream and tick budget          360 ps
+Modes                               functional (``func``), scan shift at 100 MHz (``shift``)
+Scan                                full scan, eight balanced chains
+Utilization                         56% of the core, outline 1.5:1, fixed at RTL freeze
+Signal layers                       M1 to M7 (M8 and M9 carry power)
+Threshold voltages                  LVT unrestricted, SLVT at most 35% of cells
+Static IR drop                      within 2% per rail, 3 mW per SRAM macro
+Throughput                          one ray a cycle, a tap set every 1,152 cycles
+==================================  ==========================================
+
+The clock gives nine cycles per sample at 122.88 Msps, so an update of 128
+samples is 1,152 cycles.
+
+Pipeline
+--------
+
+A ray passes these units in order. The side channel of each unit carries the
+values that later units need, so every unit has a fixed latency and the
+sequencer can tell from the issue time alone when the last ray of an update
+has written its taps.
+
+======================  ================  ===================  ==========================================
+Unit                    Module            Latency (cycles)     Work
+======================  ================  ===================  ==========================================
+geometry                ``re_geometry``   5                    ray word read, ray point, leg vectors
+TX and RX legs          ``re_leg`` x2     2 (N + 1)            two vectoring passes each
+phase and delay         ``re_range``      7                    range, phase, delay less link reference
+pattern lookup          ``re_pattern``    3                    one read of each pattern macro
+gain                    ``re_gain``       5                    TX x RX x power, saturated
+rotation                ``re_cordic_rot`` N + 4                gain turned by the phase
+tap mapper              ``re_tap_map``    2                    tap index, fraction, two contributions
+tap accumulate          ``re_tap_accum``  3                    read, add, write with forwarding
+======================  ================  ===================  ==========================================
+
+With ``N`` iterations the pipeline takes ``3 N + 31`` cycles, 67 at N = 12 and
+73 at N = 14, against the bound of 96. Rays issue 4 cycles after the tick, so
+the last tap write of an update is done ``1,027 + 3 N + 31`` cycles after its
+tick (1,094 at N = 12). The output set then drains in 128 cycles, and the next
+tick may come from 1,094 cycles on, which leaves 58 cycles of the 1,152 for
+configuration writes (the write window).
+
+Each leg runs the vectoring iteration twice. Pass 1 on ``(x, y)`` gives the
+azimuth and the horizontal length, which carries the CORDIC gain ``K``. The
+leg's ``z`` is multiplied by ``K`` in a pipelined constant multiply alongside
+pass 1, so pass 2 on ``(horizontal, K z)`` gives the elevation and ``K^2``
+times the range, and one constant multiply after the sum of the two legs
+removes ``K^2``. The vectoring data path is 37 bits wide: legs of 34 bits grow
+by ``K sqrt(2)`` in pass 1 and by up to 2.9 in pass 2, which stays below
+``2^36``.
+
+The phase and delay are computed before the pattern lookup, so that the gain
+multiply and the rotation see them in their side channel. The phase product
+needs only its low 32 bits, because the phase wraps at one turn.
+
+Consecutive rays often hit the same tap. ``re_tap_accum`` reads a tap in the
+cycle that its contribution arrives, adds in the next and writes in the one
+after. Two later rays to the same word take the sum from the forwarding
+registers, because the macro still returns the old word.
+
+Memories
+--------
+
+=====================  =====================  ============  ==========================================
+Instance               Macro                  Words x bits  Contents
+=====================  =====================  ============  ==========================================
+``u_cs``               fakeram7_64x256        64 x 256      cluster center, velocity and power
+``u_ray0``, ``u_ray1`` fakeram_256x128        256 x 128     ray offsets and initial phases, two rays a word
+``u_pat_tx``           fakeram_256x128        256 x 128     TX pattern, four entries a word
+``u_pat_rx``           fakeram_256x128        256 x 128     RX pattern
+``u_tap_*_a/b``        fakeregfile_128x64     128 x 64      even and odd taps of set A and set B
+=====================  =====================  ============  ==========================================
+
+While rays run, ``u_cs`` is read and written back once a cluster (2 of every
+16 cycles), each ray table is read once every two rays, and each pattern macro
+once a ray. Table words are written only while no ray is in flight, so a write
+never meets a read on a single-port macro. A staged cluster word uses one of
+the 14 free ``u_cs`` cycles of each cluster.
+
+The kit ships no usable simulation model for these macros (fakeram7_64x256 has
+an empty stub, the register file's model has other ports and
+fakeram_256x128's model ORs each write into the old word). The models in
+``sim/`` write plainly and have the Liberty's pins. The macros' Liberty views
+are typical only, so timing through them carries a 10% derate and is an
+estimate.
+
+Clocks and resets
+-----------------
+
+``fabric_clk`` serves only the write side of the input FIFO. Its Gray pointers
+cross through two-flop synchronizers, and the core side reads an entry with
+its own pointer once the synchronized write pointer shows it. Every crossing
+is bounded by ``set_max_delay -ignore_clock_latency`` with a hold false path,
+never by clock groups.
+
+Each reset pin is synchronized in its own domain and then used synchronously,
+because no ASAP7 scan flop has an asynchronous reset. A fabric reset empties
+the FIFO on both sides, so it is carried into the core domain for the read
+pointer and the decoder's packet position. A core reset is carried into the
+fabric domain only to hold ``s_axis_tready`` low. It does not touch the FIFO or
+the decoder's packet position, so the input stream stays aligned across it and
+no beat is lost. The reset lengths are derived in :doc:`interface`.
+
+Clock gates (``re_clock_gate`` around ICGx1) hold each group of registers
+with a common enable: the FIFO entries, the staged and active configuration
+and endpoint registers, the cluster holding register, and each pipeline stage
+behind its valid. A gated group that holds reset state has the reset in its
+enable. The gates' test enable is ``scan_en``.
+
+Scan
+----
+
+Every flip-flop becomes an SDFH scan flop after synthesis. ASAP7's DFFHQx4 has
+no scan twin, so synthesis maps to the DFFHQN family only. Eight chains of
+equal length are stitched by location after placement, with a lockup latch
+where a chain passes from one clock tree to the other, and no chain ends on a
+synchronizer's first stage. In the ``shift`` mode both clock ports run at
+100 MHz with ``scan_en`` high.
+
+Floorplan
+---------
+
+Data flows from west to east along the long side of a 1.5:1 outline::
+
+    north
+    +--------+--------+--------------------+--------+----------+----------+
+    | FIFO,  | CS     | TX pass 1          | PAT_TX | gain,    | TAP A    |
+    | decoder|        | TX pass 2          |        | rotation,| pair     |
+    | endpt  |--------|--------------------|        | tap map, |----------|
+    | regs   | RAY0   | RX pass 2          |--------| tap      | output   |
+    |        | RAY1   | RX pass 1          | PAT_RX | accum    |----------|
+    |        |        |                    |        |          | TAP B    |
+    +--------+--------+--------------------+--------+----------+----------+
+    west: s_axis_*, fabric_clk, fabric_rst_n   east: m_axis_*, tick, core_clk, core_rst_n
+    south: scan_*
+
+Macros sit flush with the core edges, with their pin edge (M4) facing the
+logic that uses them. Pin edges keep at least 10 um to the next macro.
+``u_ray0`` and ``u_ray1`` abut back to back with their pins outward.
+``u_pat_tx`` and ``u_pat_rx`` are each 84 um tall, so they stand at different
+x. The four tap banks stand as two side-by-side pairs in the north-east and
+south-east corners, because one column of four would be 134 um tall and would
+leave no room for the 139 east pins. The macros block M1 to M4 only.
+
+The CORDIC, multiplier and tap-accumulate pipeline registers are placed before
+global placement by ``flow/columns.tcl`` in bit-ordered columns (bit 0 at the
+south, one stage a column, x and y of one bit in adjacent rows), and fixed, so
+that each stays within 1 um of its site through placement, clock tree and
+repair. A vectoring pass takes one band, four bands in all, and the pass-1
+result returns to the start of its pass-2 band through the hop register.
+
+Power
+-----
+
+The standard-cell rails are on M1 and M2. Vertical M9 straps cross every rail
+and reach it through via stacks at each crossing, because M8 runs parallel to
+the rails and cannot. Horizontal M8 straps tie the M9 straps into a mesh, and a
+macro grid reaches the SRAMs' M4 power pins. The block's supply pins are on M9.
+
+Sizing
+------
+
+``CORDIC_ITERATIONS`` (10 to 14) moves the cell count most. Each iteration
+adds one stage to each of the four vectoring pipelines and to the rotation
+pipeline. The count at the first synthesis and the value chosen from it are
+recorded in ``runs/``.
