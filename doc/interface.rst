@@ -179,7 +179,8 @@ last beat, when a ray table or pattern packet arrives with ``run`` set, and
 when a control packet asks for ``run`` while a table is incomplete. After an
 error the decoder discards beats up to and including the next beat with
 ``s_axis_tlast``, and the beat after it is taken as a header. Words of a ray or
-pattern packet that were written before the error stay written.
+pattern packet that were written before the error stay written, and the word
+on the beat that shows the error is not written.
 
 Tables and the incomplete marks
 -------------------------------
@@ -360,7 +361,8 @@ the overrun flag. A tick with ``run`` clear, or during a core reset or the
 clear sweep, is ignored without a flag.
 
 At an accepted tick the staged register packet and endpoint records become
-active, the clusters of loaded links are advanced, and rays 0 to 1,023 are
+active, then the clusters of loaded links are advanced (a link that takes its
+first record at this tick is loaded for it), and rays 0 to 1,023 are
 issued, one a core cycle. Ray ``r`` belongs to link ``r[9:8]`` and cluster
 ``r[9:4]``. When the last tap write of the update is done the filled set is
 drained as soon as the previous set has finished draining. Ray 0
@@ -412,6 +414,7 @@ loaded.
   ray table or pattern packet that is cut this way leaves its table marked
   incomplete.
 - Configuration, tables, the tap sets and the output stream are not touched.
+  A packet cut by a fabric reset raises no packet error.
 - ``s_axis_tready`` rises no earlier than 2 and no later than 12 fabric cycles
   after the pin rises, once the core side of the FIFO has been seen to leave
   its reset. The first beat accepted after that is taken as a header.
@@ -430,7 +433,8 @@ loaded.
   A ray table or pattern packet that spans it writes all its words, but its
   table stays marked incomplete.
 - ``run``, the register values, staged records, loaded bits, the cluster
-  holding register, the sequencer and the pipeline valids are cleared, every
+  holding register, the sequencer, the pipeline valids and the overrun and
+  packet-error events not yet reported are cleared, every
   table is marked incomplete, and a clear sweep of 128 cycles writes zero into
   both tap sets.
 
