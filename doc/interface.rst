@@ -376,7 +376,8 @@ cycles after the last tap write, about 1,100 cycles after the tick (the bench
 reports it as ``update_cycles``).
 
 Each word of the drained set is cleared behind the read, so a set starts from
-zero. Back-pressure on ``m_axis_tready`` only delays the drain. Once the
+zero. Once ``m_axis_tready`` has been high for three cycles, the beats of a set
+in progress leave on consecutive cycles for as long as it stays high. Back-pressure on ``m_axis_tready`` only delays the drain. Once the
 drain of a set is late, the next tick finds no free set and is dropped.
 
 Concurrent requests

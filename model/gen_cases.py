@@ -435,7 +435,7 @@ class Bench:
         self.model.finish()
 
     def write(self):
-        path = os.path.join(ROOT, 'tests', 'cases', self.name + '.case')
+        path = os.path.join(OUT_DIR, self.name + '.case')
         sets = 0
         with open(path, 'w') as out:
             for line in self.lines:
@@ -576,10 +576,13 @@ def case_tick_sweep():
     bench.send(record_packet(3, scene.moved_record(3, 40)))
     bench.tick_at(bench.last_tick + 1110, 'accepted')
 
-    for spacing in (1020, 1040, 1060, 1080, 1088):
+    threshold = 3 * ITERATIONS + 1058
+    for spacing in (1020, 1040, 1060, 1080, threshold - 2):
         bench.note('spacing %d' % spacing)
         bench.tick_at(bench.last_tick + spacing, 'dropped')
         bench.tick_at(bench.time + spacing, 'accepted')
+    bench.note('spacing %d, just above the least that is accepted' % (threshold + 2))
+    bench.tick_at(bench.last_tick + threshold + 2, 'accepted')
     bench.note('spacing 1100')
     bench.tick_at(bench.last_tick + 1100, 'accepted')
     bench.tick_at(bench.last_tick + 1100, 'accepted')
@@ -949,8 +952,14 @@ CASES = (case_workload, case_backpressure, case_config_running, case_tick_sweep,
          case_packet_errors)
 
 
+OUT_DIR = os.path.join(ROOT, 'tests', 'cases')
+
+
 def main():
-    os.makedirs(os.path.join(ROOT, 'tests', 'cases'), exist_ok=True)
+    global OUT_DIR
+    if len(sys.argv) == 3 and sys.argv[1] == '--out':
+        OUT_DIR = sys.argv[2]
+    os.makedirs(OUT_DIR, exist_ok=True)
     print('N = %d' % ITERATIONS)
     total = 0
     for make in CASES:

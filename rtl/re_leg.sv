@@ -39,9 +39,9 @@ module re_leg
   // Horizontal pass
   localparam int FIRST_W = HIGH_W + LOW_W + SIDE_W;
 
-  logic                     first_valid;
-  logic signed [36:0]       horizontal;
-  logic        [15:0]       azimuth;
+  logic                      first_valid;
+  logic signed [36:0]        horizontal;
+  logic        [15:0]        azimuth;
   logic        [FIRST_W-1:0] first_side;
 
   re_cordic_vec #(

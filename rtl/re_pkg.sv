@@ -2,7 +2,7 @@
 package re_pkg;
 
   // Sizing
-  localparam int CORDIC_ITERATIONS = 12;
+  localparam int CORDIC_ITERATIONS = 10;
 
   // CORDIC constants
   localparam logic [15:0] ATAN [0:13] = '{

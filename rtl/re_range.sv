@@ -215,8 +215,9 @@ module re_range
 
   // Offset from link reference
   //
-  // The delay itself is never registered. It stays below 2^37 for any range
-  // and scale, so the sum below cannot carry into the sign bit.
+  // The delay halves are added and the reference subtracted in one sum. The
+  // delay stays below 2^37 for any 35-bit range and 32-bit scale, so it needs
+  // no wrap before the subtraction.
   logic                     output_clk;
   logic signed [37:0]       output_delay;
   logic [15:0]              output_phase;

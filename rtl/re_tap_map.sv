@@ -43,6 +43,9 @@ module re_tap_map (
   end
 
   // Weight products
+  //
+  // The products keep their rounding bit (bit 9), which is added in the next
+  // stage to keep the adder out of the multiplier stage.
   logic               split_valid;
   logic               split_clk;
   logic signed [25:0] product_i;

@@ -180,6 +180,7 @@ module ray_engine_tb;
   longint       first_beat_cycle = -1;
   longint       sets_received = 0;
   int           set_beat = 0;
+  logic [2:0]   ready_history = '0;
   output_beat_t oldest;
 
   always @(posedge core_clk) begin
@@ -216,6 +217,11 @@ module ray_engine_tb;
                          beat_text(m_axis_tuser, m_axis_tlast, m_axis_tdata)));
       end
 
+      // Check the drain rate inside a set
+      if (m_axis_tvalid === 1'b0 && set_beat != 0 && core_rst_n && !reset_at_last_edge
+          && ready_history == 3'b111)
+        fail($sformatf("gap before beat %0d of a set with m_axis_tready high (%s)", set_beat, now_text()));
+
       // Compare transfers with the expectations
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
         if (set_beat == 0) begin
@@ -249,6 +255,7 @@ module ray_engine_tb;
       end
     end
 
+    ready_history = {ready_history[1:0], m_axis_tready === 1'b1};
     stalled = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0;
     stalled_data = m_axis_tdata;
     stalled_last = m_axis_tlast;

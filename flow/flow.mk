@@ -1,0 +1,63 @@
+# Ray engine layout stages
+
+THREADS ?= 4
+OPENROAD ?= openroad
+YOSYS ?= yosys
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+FUNC_SDC := constraints/ray_engine_func.sdc
+
+export THREADS
+
+# Stage inputs
+SYNTH_INPUTS = flow/synth.tcl $(sort $(wildcard rtl/*.sv))
+FLOORPLAN_INPUTS = flow/settings.tcl flow/floorplan.tcl
+PDN_INPUTS = flow/settings.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/settings.tcl flow/place.tcl flow/layout_image.py $(FUNC_SDC) \
+	$(wildcard flow/register_columns.tcl)
+
+# Run a stage only when the content of its inputs has changed
+# Arguments: stage, stamp directory, input files, output file, command.
+# The stamp holds the sha256 of the inputs, names included, and of the stamp of the
+# stage before, so a change anywhere upstream reaches every later stage.
+define run_stage
+	@mkdir -p $(2)
+	@hash=$$(sha256sum $(3) | sha256sum | cut -d ' ' -f 1); \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(2)/$(1).sha256 2>/dev/null)" ]; then \
+		echo "$(1): inputs unchanged, $(4) is current"; \
+	else \
+		echo "$(1): running (log in $(2)/$(1).log)"; \
+		rm -f $(2)/$(1).sha256; \
+		if $(5) > $(2)/$(1).log 2>&1; then \
+			echo $$hash > $(2)/$(1).sha256; \
+			echo "$(1): done, wrote $(4)"; \
+		else \
+			tail -n 20 $(2)/$(1).log; \
+			echo "$(1): failed"; \
+			exit 1; \
+		fi; \
+	fi
+endef
+
+.PHONY: synth floorplan pdn place check-floorplan
+
+synth:
+	$(call run_stage,synth,$(SYNTH_DIR),$(SYNTH_INPUTS),$(SYNTH_DIR)/ray_engine.v,\
+		$(YOSYS) -c flow/synth.tcl)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOW_DIR),$(SYNTH_DIR)/synth.sha256 $(FLOORPLAN_INPUTS),\
+		$(FLOW_DIR)/2_floorplan.odb,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/floorplan.tcl)
+	@cat $(FLOW_DIR)/2_floorplan.rpt
+
+pdn: floorplan
+	$(call run_stage,pdn,$(FLOW_DIR),$(FLOW_DIR)/floorplan.sha256 $(PDN_INPUTS),\
+		$(FLOW_DIR)/3_pdn.odb,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/pdn.tcl)
+
+place: pdn
+	$(call run_stage,place,$(FLOW_DIR),$(FLOW_DIR)/pdn.sha256 $(PLACE_INPUTS),\
+		$(FLOW_DIR)/4_place.odb,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/place.tcl)
+
+# Check the placed block against the floorplan and scan targets
+check-floorplan: place
+	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/check_floorplan.tcl
