@@ -11,7 +11,7 @@ all: check
 include flow/flow.mk
 
 # Check everything that CI runs
-check: test-model test-sram-models check-cases lint function mutants place early check-floorplan
+check: test-model test-sram-models check-cases lint function mutants place early check-floorplan check-columns
 
 # Test the reference model
 test-model:

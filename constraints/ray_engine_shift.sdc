@@ -28,22 +28,15 @@ set_timing_derate -late -cell_delay 1.10 $macros
 # Port budgets count from the mean clock arrival
 source /opt/signoff/sdc.tcl
 
-# fabric_clk: input stream
-set fabric [at_mean_arrival fabric_clk]
-set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay {*}$fabric -max 1100 $stream_inputs
-set_input_delay {*}$fabric -min 0 $stream_inputs
-set_output_delay {*}$fabric -max 1100 [get_ports s_axis_tready]
-set_output_delay {*}$fabric -min 0 [get_ports s_axis_tready]
+# Functional ports
+# The tester holds the functional inputs low through the whole shift, so they drive no path in this mode.
+set_case_analysis 0 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast tick m_axis_tready}]
+# The functional outputs follow the shifting flops and are not observed by the tester during shift.
+set_false_path -to [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
 
-# core_clk: tap stream and tick
+# Clock arrivals for the scan ports
+set fabric [at_mean_arrival fabric_clk]
 set core [at_mean_arrival core_clk]
-set core_inputs [get_ports {m_axis_tready tick}]
-set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
-set_input_delay {*}$core -max 360 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
-set_output_delay {*}$core -max 360 $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
 
 # Scan ports
 # The chains are stitched after synthesis and may run in either domain, so each scan port is timed against both clocks.

@@ -164,7 +164,7 @@ south-east corners, because one column of four would be 134 um tall and would
 leave no room for the 139 east pins. The macros block M1 to M4 only.
 
 The CORDIC, multiplier and tap-accumulate pipeline registers are placed before
-global placement by ``flow/columns.tcl`` in bit-ordered columns (bit 0 at the
+global placement by ``flow/register_columns.tcl`` in bit-ordered columns (bit 0 at the
 south, one stage a column, x and y of one bit in adjacent rows), and fixed, so
 that each stays within 1 um of its site through placement, clock tree and
 repair. A vectoring pass takes one band, four bands in all, and the pass-1

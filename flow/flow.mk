@@ -39,7 +39,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check-floorplan
+.PHONY: synth floorplan pdn place check-floorplan check-columns
 
 synth:
 	$(call run_stage,synth,$(SYNTH_DIR),$(SYNTH_INPUTS),$(SYNTH_DIR)/ray_engine.v,\
@@ -61,3 +61,7 @@ place: pdn
 # Check the placed block against the floorplan and scan targets
 check-floorplan: place
 	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/check_floorplan.tcl
+
+# Check that the scripted registers stayed on their sites
+check-columns: place
+	CHECK_DB=$(FLOW_DIR)/4_place.odb $(OPENROAD) -no_init -threads $(THREADS) -exit flow/check_columns.tcl

@@ -53,6 +53,12 @@ global_placement -timing_driven -routability_driven -density $place_density \
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
+# Repair setup with ideal clocks
+# Sizing and buffering here keep the netlist honest before the clock tree. The
+# SLVT cells are not loaded, so repair sizes within LVT.
+puts "Repairing setup"
+repair_timing -setup -setup_margin 10 -repair_tns 50
+
 # Legalize
 detailed_placement
 optimize_mirroring
@@ -83,12 +89,17 @@ report_design_area
 sta::redirect_file_end
 
 # Write a picture
-write_def $flow_dir/4_place.def
-set lef_files [list $tech_lef]
-foreach flavour $flavours { lappend lef_files $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
-foreach master $macro_masters { lappend lef_files $platform/lef/$master.lef }
-set ::env(PLATFORM_DIR) $platform
-set ::env(DEF_FILE) $flow_dir/4_place.def
+# Each cell is drawn in the colour of its unit, so the picture shows the data flow.
+set boxes [open $flow_dir/place_boxes.txt w]
+set core [$block getCoreArea]
+puts $boxes "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set group [lindex [split [$inst getName] .] 0]
+    if {[[$inst getMaster] isBlock]} { set group macro }
+    puts $boxes "$group [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $boxes
+set ::env(BOXES_FILE) $flow_dir/place_boxes.txt
 set ::env(IMAGE_FILE) $flow_dir/place.png
-set ::env(LEF_FILES) [join $lef_files]
 exec klayout -zz -r flow/layout_image.py >@ stdout 2>@ stderr

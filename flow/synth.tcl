@@ -59,10 +59,16 @@ read_slang --top $top --keep-hierarchy --ignore-assertions {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $top
 
-# Elaborate and flatten
+# Elaborate, keeping the datapath units as modules
+# Each unit is mapped by ABC with its own delay target below, so it must stay a
+# module until then. Everything else is flattened into the top now.
+set units {re_range re_gain re_tap_map re_tap_accum re_cordic_rot re_leg re_cordic_vec}
+foreach unit $units {
+    setattr -mod -set keep_hierarchy 1 $unit\$*
+}
 # Booth encoding took a fifth to a quarter of the cells off the multiply stages, and
 # they were no slower.
-synth -top $top -flatten -booth -run :fine
+synth -top $top -flatten -hieropt -booth -run :fine
 
 # Refuse latches
 select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr t:\$_DLATCH_* t:\$_DLATCHSR_*
@@ -70,7 +76,7 @@ select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr t:\$_DLATCH_* t:\$_DLATC
 # Map to gates without the generic ABC pass
 # Adders keep the Brent-Kung carry tree of the stock techmap. Kogge-Stone made the
 # CORDIC stages a third larger for speed that they do not need.
-synth -top $top -run fine:check -noabc
+synth -top $top -hieropt -run fine:check -noabc
 chformal -remove
 delete t:\$print
 
@@ -85,12 +91,11 @@ setundef -zero
 
 # Map logic for delay
 # ABC's map keeps the adder trees and recovers area only on paths shorter than the
-# target. At the period it left the CORDIC stages 240 ps faster than needed and 20%
-# larger, and the default &nf script collapsed the carry trees and missed by 16 ps.
-# A target of the period plus 500 ps kept about 100 ps at SS with no more cells than
-# the collapsed netlist.
-set period [setting CLOCK_PERIOD 904.2]
-set abc_target [setting ABC_TARGET [expr {round($period + 500)}]]
+# target. With one target for the whole design it either left the control logic
+# larger than needed or turned the carry trees of the datapath into ripple chains,
+# so each unit gets its own target. ABC's own delay estimate here reads far above
+# OpenSTA's at SS, so the targets were set from the slack measured on the netlist.
+# Below about 700 ps ABC maps the unit for its least delay.
 set constraint_file $out_dir/abc.constr
 set constraint [open $constraint_file w]
 puts $constraint "set_driving_cell BUFx2_ASAP7_75t_L"
@@ -99,7 +104,32 @@ close $constraint
 set liberty_args {}
 foreach lib $cell_libs { lappend liberty_args -liberty $lib }
 set abc_script "+strash;dch;map,-B,0.9,{D};topo;stime,-c;buffer,-c;upsize,-c,{D};dnsize,-c,{D}"
-abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $abc_target
+set unit_targets [setting ABC_UNIT_TARGETS {
+    re_range      650
+    re_gain       650
+    re_tap_map    650
+    re_leg        650
+    re_cordic_rot 750
+    re_cordic_vec 1000
+    re_tap_accum  1404
+}]
+foreach {unit target} $unit_targets {
+    log "ABC target $target ps for $unit"
+    abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constraint_file \
+        -D $target $unit\$*
+}
+
+# Map the control logic in the top loosely
+# A target of the period plus 500 ps kept about 200 ps at SS in the control logic.
+set period [setting CLOCK_PERIOD 904.2]
+set abc_target [setting ABC_TARGET [expr {round($period + 500)}]]
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constraint_file \
+    -D $abc_target $top
+
+# Flatten the mapped units
+# Register names take the instance path as a prefix, as in flat synthesis.
+setattr -mod -unset keep_hierarchy
+flatten
 splitnets
 opt_clean -purge
 

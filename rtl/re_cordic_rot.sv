@@ -97,11 +97,11 @@ module re_cordic_rot
       if (!angle[i][15]) begin
         stage_x     <= x[i] - y_shifted;
         stage_y     <= y[i] + x_shifted;
-        stage_angle <= angle[i] - ATAN[i];
+        stage_angle <= angle[i] - atan_step(i);
       end else begin
         stage_x     <= x[i] + y_shifted;
         stage_y     <= y[i] - x_shifted;
-        stage_angle <= angle[i] + ATAN[i];
+        stage_angle <= angle[i] + atan_step(i);
       end
       stage_side <= side[i];
     end

@@ -90,11 +90,11 @@ module re_cordic_vec
       if (!y[i][36]) begin
         stage_x     <= x[i] + y_shifted;
         stage_y     <= y[i] - x_shifted;
-        stage_angle <= angle[i] + ATAN[i];
+        stage_angle <= angle[i] + atan_step(i);
       end else begin
         stage_x     <= x[i] - y_shifted;
         stage_y     <= y[i] + x_shifted;
-        stage_angle <= angle[i] - ATAN[i];
+        stage_angle <= angle[i] - atan_step(i);
       end
       stage_side <= side[i];
     end

@@ -23,7 +23,8 @@ module re_endpoints (
 
   // Axes 0 to 5 are TX x, y, z and RX x, y, z, as in the record
   logic [3:0]            staged_valid;
-  logic [3:0][5:0][47:0] position;
+  logic [4*288-1:0]      position;
+  logic [287:0]          selected;
 
   for (genvar link = 0; link < 4; link++) begin : g_link
 
@@ -67,10 +68,10 @@ module re_endpoints (
       for (int axis = 0; axis < 6; axis++)
         active_position[axis] <= staged_valid[link]
                                ? {staged_record[32*axis +: 32], 16'd0}
-                               : active_position[axis] + {{16{velocity[axis][31]}}, velocity[axis]};
+                               : active_position[axis] + 48'($signed(velocity[axis]));
     end
 
-    assign position[link] = active_position;
+    assign position[288*link +: 288] = active_position;
 
     re_clock_gate u_velocity_gate (
       .clk        (clk),
@@ -98,11 +99,12 @@ module re_endpoints (
   end
 
   // Select the link of the ray in flight
-  assign tx_x = position[select_link][0][47:16];
-  assign tx_y = position[select_link][1][47:16];
-  assign tx_z = position[select_link][2][47:16];
-  assign rx_x = position[select_link][3][47:16];
-  assign rx_y = position[select_link][4][47:16];
-  assign rx_z = position[select_link][5][47:16];
+  assign selected = position[288*select_link +: 288];
+  assign tx_x = selected[0*48+16 +: 32];
+  assign tx_y = selected[1*48+16 +: 32];
+  assign tx_z = selected[2*48+16 +: 32];
+  assign rx_x = selected[3*48+16 +: 32];
+  assign rx_y = selected[4*48+16 +: 32];
+  assign rx_z = selected[5*48+16 +: 32];
 
 endmodule

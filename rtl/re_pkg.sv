@@ -5,10 +5,16 @@ package re_pkg;
   localparam int CORDIC_ITERATIONS = 10;
 
   // CORDIC constants
-  localparam logic [15:0] ATAN [0:13] = '{
+  localparam logic [223:0] ATAN_TABLE = {
     16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163,
     16'd81, 16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1
   };
+
+  // Angle of one iteration, in turns
+  function automatic logic [15:0] atan_step(input int step);
+    return ATAN_TABLE[16 * (13 - step) +: 16];
+  endfunction
+
   localparam logic [16:0] KZ = 17'd107922;
   localparam logic [16:0] RK = 17'd96667;
   localparam logic [15:0] INVK = 16'd39797;
