@@ -18,7 +18,8 @@ puts "Vt flavours in the netlist: $flavours"
 
 # Read technology, cells and macros
 read_lef $tech_lef
-foreach flavour $flavours {
+# SLVT cells are read as well, so that timing repair can swap to them later
+foreach flavour [lsort -unique [concat $flavours SL]] {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 foreach master $macro_masters {

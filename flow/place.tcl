@@ -14,6 +14,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Let repair use SLVT
+# Synthesis maps to LVT only. Repair may swap cells on failing paths to SLVT, and
+# the report below counts their share against the 35% limit.
+if {"SL" ni $flavours} { lappend flavours SL }
+
 # Read the slow and fast libraries
 # The macros have a single view, which is read at both corners.
 define_corners slow fast
@@ -54,8 +59,8 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # Repair setup with ideal clocks
-# Sizing and buffering here keep the netlist honest before the clock tree. The
-# SLVT cells are not loaded, so repair sizes within LVT.
+# Sizing, buffering and SLVT swaps here keep the netlist honest before the clock
+# tree.
 puts "Repairing setup"
 repair_timing -setup -setup_margin 10 -repair_tns 50
 
@@ -86,6 +91,14 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+set slvt_cells 0
+set all_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    incr all_cells
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt_cells }
+}
+puts [format "SLVT cells %d of %d (%.1f%%)" $slvt_cells $all_cells [expr {100.0 * $slvt_cells / $all_cells}]]
 sta::redirect_file_end
 
 # Write a picture

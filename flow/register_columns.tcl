@@ -386,7 +386,7 @@ foreach {prefix label} $passes {
 # with no registers is dropped. The product registers of u_range that the
 # older netlist keeps in an assemble stage are named alike in both, so they
 # are placed with the product column.
-set range_definition {sum scale range {product phase_* delay_low_* delay_high_*} assemble
+set range_definition {sum scale range {product phase_* delay_low_* delay_high_*} row assemble
     partial delay output}
 set gain_definition {{product ii_* iq_* qi_* qq_*} combined
     {power *_partial i_high_* i_low_* q_high_* q_low_*} {sum *_scaled} output}

@@ -105,8 +105,8 @@ set liberty_args {}
 foreach lib $cell_libs { lappend liberty_args -liberty $lib }
 set abc_script "+strash;dch;map,-B,0.9,{D};topo;stime,-c;buffer,-c;upsize,-c,{D};dnsize,-c,{D}"
 set unit_targets [setting ABC_UNIT_TARGETS {
-    re_range      650
-    re_gain       650
+    re_range      1000
+    re_gain       1000
     re_tap_map    650
     re_leg        650
     re_cordic_rot 750

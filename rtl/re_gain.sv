@@ -28,16 +28,18 @@ module re_gain #(
 
   // Pattern partial products
   //
-  // The RX parts are split into bytes to keep the multipliers small.
+  // Both parts are split into a signed high byte and an unsigned low byte. The
+  // high x high and low x low products of a pair do not overlap, so they are
+  // held as one word.
   logic                     product_clk;
-  logic signed [23:0]       ii_low;
-  logic signed [23:0]       ii_high;
-  logic signed [23:0]       qq_low;
-  logic signed [23:0]       qq_high;
-  logic signed [23:0]       iq_low;
-  logic signed [23:0]       iq_high;
-  logic signed [23:0]       qi_low;
-  logic signed [23:0]       qi_high;
+  logic signed [31:0]       product_ii_outer;
+  logic signed [31:0]       product_qq_outer;
+  logic signed [31:0]       product_iq_outer;
+  logic signed [31:0]       product_qi_outer;
+  logic signed [16:0]       product_ii_cross [0:1];
+  logic signed [16:0]       product_qq_cross [0:1];
+  logic signed [16:0]       product_iq_cross [0:1];
+  logic signed [16:0]       product_qi_cross [0:1];
   logic        [15:0]       product_power;
   logic        [SIDE_W-1:0] product_side;
 
@@ -48,17 +50,29 @@ module re_gain #(
     .gated_clk  (product_clk)
   );
 
+  function automatic logic signed [31:0] outer_product(input logic signed [15:0] a, input logic signed [15:0] b);
+    return {16'($signed(a[15:8]) * $signed(b[15:8])), 16'(a[7:0] * b[7:0])};
+  endfunction
+
+  function automatic logic signed [16:0] cross_product(input logic signed [15:0] a, input logic [7:0] b);
+    return $signed(a[15:8]) * $signed({1'b0, b});
+  endfunction
+
   always_ff @(posedge product_clk) begin
-    ii_low        <= $signed({1'b0, in_rx_i[7:0]}) * in_tx_i;
-    ii_high       <= $signed(in_rx_i[15:8]) * in_tx_i;
-    qq_low        <= $signed({1'b0, in_rx_q[7:0]}) * in_tx_q;
-    qq_high       <= $signed(in_rx_q[15:8]) * in_tx_q;
-    iq_low        <= $signed({1'b0, in_rx_q[7:0]}) * in_tx_i;
-    iq_high       <= $signed(in_rx_q[15:8]) * in_tx_i;
-    qi_low        <= $signed({1'b0, in_rx_i[7:0]}) * in_tx_q;
-    qi_high       <= $signed(in_rx_i[15:8]) * in_tx_q;
-    product_power <= in_power;
-    product_side  <= in_side;
+    product_ii_outer    <= outer_product(in_tx_i, in_rx_i);
+    product_qq_outer    <= outer_product(in_tx_q, in_rx_q);
+    product_iq_outer    <= outer_product(in_tx_i, in_rx_q);
+    product_qi_outer    <= outer_product(in_tx_q, in_rx_i);
+    product_ii_cross[0] <= cross_product(in_tx_i, in_rx_i[7:0]);
+    product_ii_cross[1] <= cross_product(in_rx_i, in_tx_i[7:0]);
+    product_qq_cross[0] <= cross_product(in_tx_q, in_rx_q[7:0]);
+    product_qq_cross[1] <= cross_product(in_rx_q, in_tx_q[7:0]);
+    product_iq_cross[0] <= cross_product(in_tx_i, in_rx_q[7:0]);
+    product_iq_cross[1] <= cross_product(in_rx_q, in_tx_i[7:0]);
+    product_qi_cross[0] <= cross_product(in_tx_q, in_rx_i[7:0]);
+    product_qi_cross[1] <= cross_product(in_rx_i, in_tx_q[7:0]);
+    product_power       <= in_power;
+    product_side        <= in_side;
   end
 
   // Complex sum
@@ -76,34 +90,26 @@ module re_gain #(
   );
 
   always_ff @(posedge combine_clk) begin
-    combined_i     <= (33'(ii_high) <<< 8) + 33'(ii_low) - (33'(qq_high) <<< 8) - 33'(qq_low);
-    combined_q     <= (33'(iq_high) <<< 8) + 33'(iq_low) + (33'(qi_high) <<< 8) + 33'(qi_low);
+    combined_i     <= 33'(product_ii_outer) - 33'(product_qq_outer)
+                    + (33'(product_ii_cross[0]) <<< 8) + (33'(product_ii_cross[1]) <<< 8)
+                    - (33'(product_qq_cross[0]) <<< 8) - (33'(product_qq_cross[1]) <<< 8);
+    combined_q     <= 33'(product_iq_outer) + 33'(product_qi_outer)
+                    + (33'(product_iq_cross[0]) <<< 8) + (33'(product_iq_cross[1]) <<< 8)
+                    + (33'(product_qi_cross[0]) <<< 8) + (33'(product_qi_cross[1]) <<< 8);
     combined_power <= product_power;
     combined_side  <= product_side;
   end
 
   // Power partial products
   //
-  // The complex product is split at bit 16 and the power into bytes. The
-  // lowest partial drops its bottom 8 bits, which is exact because the other
-  // partials and the rounding constant have none there.
+  // The complex product is split into three unsigned bytes and a signed top
+  // part of 9 bits, the power into bytes. Products of a power byte with
+  // alternate parts do not overlap and are held as one word.
   logic                     power_clk;
-  logic signed [16:0]       i_high;
-  logic signed [16:0]       q_high;
-  logic        [15:0]       i_low;
-  logic        [15:0]       q_low;
-  logic signed [8:0]        power_low;
-  logic signed [8:0]        power_high;
-  logic        [23:0]       i_low_low_product;
-  logic        [23:0]       q_low_low_product;
-  logic signed [25:0]       i_high_high;
-  logic signed [25:0]       q_high_high;
-  logic signed [25:0]       i_high_low;
-  logic signed [25:0]       q_high_low;
-  logic        [23:0]       i_low_high;
-  logic        [23:0]       q_low_high;
-  logic        [15:0]       i_low_low;
-  logic        [15:0]       q_low_low;
+  logic        [31:0]       power_i_even [0:1];
+  logic        [31:0]       power_q_even [0:1];
+  logic signed [32:0]       power_i_odd  [0:1];
+  logic signed [32:0]       power_q_odd  [0:1];
   logic        [SIDE_W-1:0] power_side;
 
   re_clock_gate u_power_gate (
@@ -113,33 +119,30 @@ module re_gain #(
     .gated_clk  (power_clk)
   );
 
-  assign i_high            = combined_i[32:16];
-  assign q_high            = combined_q[32:16];
-  assign i_low             = combined_i[15:0];
-  assign q_low             = combined_q[15:0];
-  assign power_low         = {1'b0, combined_power[7:0]};
-  assign power_high        = {1'b0, combined_power[15:8]};
-  assign i_low_low_product = combined_power[7:0] * i_low;
-  assign q_low_low_product = combined_power[7:0] * q_low;
+  function automatic logic [31:0] even_parts(input logic signed [32:0] value, input logic [7:0] power);
+    return {16'(value[23:16] * power), 16'(value[7:0] * power)};
+  endfunction
+
+  function automatic logic signed [32:0] odd_parts(input logic signed [32:0] value, input logic [7:0] power);
+    return {17'($signed(value[32:24]) * $signed({1'b0, power})), 16'(value[15:8] * power)};
+  endfunction
 
   always_ff @(posedge power_clk) begin
-    i_high_high <= power_high * i_high;
-    q_high_high <= power_high * q_high;
-    i_high_low  <= power_low * i_high;
-    q_high_low  <= power_low * q_high;
-    i_low_high  <= combined_power[15:8] * i_low;
-    q_low_high  <= combined_power[15:8] * q_low;
-    i_low_low   <= i_low_low_product[23:8];
-    q_low_low   <= q_low_low_product[23:8];
-    power_side  <= combined_side;
+    for (int b = 0; b < 2; b++) begin
+      power_i_even[b] <= even_parts(combined_i, combined_power[8*b +: 8]);
+      power_q_even[b] <= even_parts(combined_q, combined_power[8*b +: 8]);
+      power_i_odd[b]  <= odd_parts(combined_i, combined_power[8*b +: 8]);
+      power_q_odd[b]  <= odd_parts(combined_q, combined_power[8*b +: 8]);
+    end
+    power_side <= combined_side;
   end
 
   // Sum and scale
   logic                     sum_clk;
-  logic signed [41:0]       i_sum;
-  logic signed [41:0]       q_sum;
-  logic signed [19:0]       i_scaled;
-  logic signed [19:0]       q_scaled;
+  logic signed [49:0]       i_sum;
+  logic signed [49:0]       q_sum;
+  logic signed [19:0]       sum_i;
+  logic signed [19:0]       sum_q;
   logic        [SIDE_W-1:0] sum_side;
 
   re_clock_gate u_sum_gate (
@@ -149,14 +152,16 @@ module re_gain #(
     .gated_clk  (sum_clk)
   );
 
-  assign i_sum = (42'(i_high_high) <<< 16) + (42'(i_high_low) <<< 8) + $signed({18'd0, i_low_high})
-               + $signed({26'd0, i_low_low}) + 42'sd2097152;
-  assign q_sum = (42'(q_high_high) <<< 16) + (42'(q_high_low) <<< 8) + $signed({18'd0, q_low_high})
-               + $signed({26'd0, q_low_low}) + 42'sd2097152;
+  assign i_sum = $signed(50'(power_i_even[0])) + (50'(power_i_odd[0]) <<< 8)
+               + $signed({10'd0, power_i_even[1], 8'd0}) + (50'(power_i_odd[1]) <<< 16)
+               + 50'sd536870912;
+  assign q_sum = $signed(50'(power_q_even[0])) + (50'(power_q_odd[0]) <<< 8)
+               + $signed({10'd0, power_q_even[1], 8'd0}) + (50'(power_q_odd[1]) <<< 16)
+               + 50'sd536870912;
 
   always_ff @(posedge sum_clk) begin
-    i_scaled <= i_sum[41:22];
-    q_scaled <= q_sum[41:22];
+    sum_i    <= i_sum[49:30];
+    sum_q    <= q_sum[49:30];
     sum_side <= power_side;
   end
 
@@ -180,8 +185,8 @@ module re_gain #(
   endfunction
 
   always_ff @(posedge output_clk) begin
-    output_i    <= saturate(i_scaled);
-    output_q    <= saturate(q_scaled);
+    output_i    <= saturate(sum_i);
+    output_q    <= saturate(sum_q);
     output_side <= sum_side;
   end
 

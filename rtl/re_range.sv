@@ -103,17 +103,22 @@ module re_range
 
   // Byte partial products
   //
-  // The multipliers take one byte of the configuration value each. The phase
-  // keeps only the low 32 bits of range x inverse_wavelength, so its cross
-  // products are cut to 16 bits and the high x high product is left out.
+  // Every multiplier takes one byte of the range and one byte of the
+  // configuration value. Products of a range byte with bytes 0 and 2, and with
+  // bytes 1 and 3, do not overlap, so each pair is held as one word. The phase
+  // keeps only the low 32 bits of range x inverse_wavelength, so its products
+  // are cut where they pass bit 31.
   logic                     product_clk;
-  logic [15:0]              range_low;
-  logic [18:0]              range_high;
-  logic [23:0]              delay_low_byte  [0:3];
-  logic [26:0]              delay_high_byte [0:3];
-  logic [23:0]              phase_low_byte  [0:1];
-  logic [15:0]              phase_cross_low [0:1];
-  logic [7:0]               phase_cross_high [0:1];
+  logic [7:0]               range_byte [0:4];
+  logic [31:0]              product_delay_even [0:4];
+  logic [31:0]              product_delay_odd  [0:4];
+  logic [31:0]              product_phase_even_low;
+  logic [23:0]              product_phase_odd_low;
+  logic [23:0]              product_phase_even_middle;
+  logic [15:0]              product_phase_odd_middle;
+  logic [15:0]              product_phase_even_high;
+  logic [7:0]               product_phase_odd_high;
+  logic [7:0]               product_phase_top;
   logic [15:0]              product_initial;
   logic [1:0]               product_link;
   logic [SIDE_W-1:0]        product_side;
@@ -125,70 +130,71 @@ module re_range
     .gated_clk  (product_clk)
   );
 
-  assign range_low  = range[15:0];
-  assign range_high = range[34:16];
+  assign range_byte[0] = range[7:0];
+  assign range_byte[1] = range[15:8];
+  assign range_byte[2] = range[23:16];
+  assign range_byte[3] = range[31:24];
+  assign range_byte[4] = {5'd0, range[34:32]};
 
   always_ff @(posedge product_clk) begin
-    for (int b = 0; b < 4; b++) begin
-      delay_low_byte[b]  <= delay_scale[8*b +: 8] * range_low;
-      delay_high_byte[b] <= delay_scale[8*b +: 8] * range_high;
+    for (int b = 0; b < 5; b++) begin
+      product_delay_even[b] <= {16'(range_byte[b] * delay_scale[23:16]), 16'(range_byte[b] * delay_scale[7:0])};
+      product_delay_odd[b]  <= {16'(range_byte[b] * delay_scale[31:24]), 16'(range_byte[b] * delay_scale[15:8])};
     end
-    phase_low_byte[0]   <= inverse_wavelength[7:0] * range_low;
-    phase_low_byte[1]   <= inverse_wavelength[15:8] * range_low;
-    phase_cross_low[0]  <= 16'(inverse_wavelength[23:16] * range_low);
-    phase_cross_low[1]  <= 16'(inverse_wavelength[7:0] * range_high[15:0]);
-    phase_cross_high[0] <= 8'(inverse_wavelength[31:24] * range_low[7:0]);
-    phase_cross_high[1] <= 8'(inverse_wavelength[15:8] * range_high[7:0]);
-    product_initial     <= range_initial;
-    product_link        <= range_link;
-    product_side        <= range_side;
+    product_phase_even_low    <= {16'(range_byte[0] * inverse_wavelength[23:16]),
+                                  16'(range_byte[0] * inverse_wavelength[7:0])};
+    product_phase_odd_low     <= {8'(range_byte[0] * inverse_wavelength[31:24]),
+                                  16'(range_byte[0] * inverse_wavelength[15:8])};
+    product_phase_even_middle <= {8'(range_byte[1] * inverse_wavelength[23:16]),
+                                  16'(range_byte[1] * inverse_wavelength[7:0])};
+    product_phase_odd_middle  <= 16'(range_byte[1] * inverse_wavelength[15:8]);
+    product_phase_even_high   <= 16'(range_byte[2] * inverse_wavelength[7:0]);
+    product_phase_odd_high    <= 8'(range_byte[2] * inverse_wavelength[15:8]);
+    product_phase_top         <= 8'(range_byte[3] * inverse_wavelength[7:0]);
+    product_initial           <= range_initial;
+    product_link              <= range_link;
+    product_side              <= range_side;
   end
 
-  // Assemble products
-  logic                     assemble_clk;
-  logic [31:0]              phase_product;
-  logic [16:0]              phase_low_low;
-  logic [15:0]              phase_cross;
-  logic [31:0]              delay_low_low;
-  logic [31:0]              delay_low_high;
-  logic [34:0]              delay_high_low;
-  logic [34:0]              delay_high_high;
-  logic [15:0]              assemble_initial;
-  logic [1:0]               assemble_link;
-  logic [SIDE_W-1:0]        assemble_side;
+  // Row sums
+  //
+  // The initial phase and the phase rounding constant ride in the low phase
+  // sum, since only bits 31:16 of the total are kept.
+  logic                     row_clk;
+  logic [39:0]              row_delay [0:4];
+  logic [31:0]              row_phase_low;
+  logic [31:0]              row_phase_high;
+  logic [1:0]               row_link;
+  logic [SIDE_W-1:0]        row_side;
 
-  re_clock_gate u_assemble_gate (
+  re_clock_gate u_row_gate (
     .clk        (clk),
     .enable     (valid[3]),
     .test_enable(scan_en),
-    .gated_clk  (assemble_clk)
+    .gated_clk  (row_clk)
   );
 
-  assign phase_product = 32'(phase_low_byte[0]) + {phase_low_byte[1], 8'd0};
-
-  always_ff @(posedge assemble_clk) begin
-    phase_low_low    <= phase_product[31:15];
-    phase_cross      <= phase_cross_low[0] + {phase_cross_high[0], 8'd0}
-                      + phase_cross_low[1] + {phase_cross_high[1], 8'd0};
-    delay_low_low    <= 32'(delay_low_byte[0]) + {delay_low_byte[1], 8'd0};
-    delay_low_high   <= 32'(delay_low_byte[2]) + {delay_low_byte[3], 8'd0};
-    delay_high_low   <= 35'(delay_high_byte[0]) + {delay_high_byte[1], 8'd0};
-    delay_high_high  <= 35'(delay_high_byte[2]) + {delay_high_byte[3], 8'd0};
-    assemble_initial <= product_initial;
-    assemble_link    <= product_link;
-    assemble_side    <= product_side;
+  always_ff @(posedge row_clk) begin
+    for (int b = 0; b < 5; b++) begin
+      row_delay[b] <= 40'(product_delay_even[b]) + {product_delay_odd[b], 8'd0};
+    end
+    row_phase_low  <= product_phase_even_low + {product_phase_odd_low, 8'd0}
+                    + {product_phase_even_middle, 8'd0} + {product_initial, 16'h8000};
+    row_phase_high <= {product_phase_odd_middle, 16'd0} + {product_phase_even_high, 16'd0}
+                    + {product_phase_odd_high, 24'd0} + {product_phase_top, 24'd0};
+    row_link       <= product_link;
+    row_side       <= product_side;
   end
 
-  // Phase and delay partial sums
+  // Delay partial sums
   //
-  // The delay product is summed as a low part (bits 33:0, with the rounding
-  // constant) and a high part weighted 2^32, so only the top four bits of the
-  // low part are kept.
+  // The delay product is summed as a low part (bits 31:0, with the rounding
+  // constant) and a high part weighted 2^32. Only bits 34:30 of the low part
+  // are kept.
   logic                     partial_clk;
-  logic [33:0]              delay_low_sum;
-  logic [34:0]              delay_high_sum;
+  logic [34:0]              delay_low_sum;
   logic [15:0]              partial_phase;
-  logic [3:0]               partial_low;
+  logic [4:0]               partial_low;
   logic [34:0]              partial_high;
   logic [1:0]               partial_link;
   logic [SIDE_W-1:0]        partial_side;
@@ -200,17 +206,17 @@ module re_range
     .gated_clk  (partial_clk)
   );
 
-  assign delay_low_sum  = 34'(delay_low_low) + {2'd0, delay_low_high[15:0], 16'd0}
-                        + {2'd0, delay_high_low[15:0], 16'd0} + 34'(1 << 29);
-  assign delay_high_sum = 35'(delay_low_high[31:16]) + 35'(delay_high_low[34:16])
-                        + delay_high_high;
+  assign delay_low_sum = 35'(row_delay[0][31:0]) + 35'({row_delay[1][23:0], 8'd0})
+                       + 35'({row_delay[2][15:0], 16'd0}) + 35'({row_delay[3][7:0], 24'd0})
+                       + 35'(1 << 29);
 
   always_ff @(posedge partial_clk) begin
-    partial_phase <= assemble_initial + phase_low_low[16:1] + 16'(phase_low_low[0]) + phase_cross;
-    partial_low   <= delay_low_sum[33:30];
-    partial_high  <= delay_high_sum;
-    partial_link  <= assemble_link;
-    partial_side  <= assemble_side;
+    partial_phase <= 16'((row_phase_low + row_phase_high) >> 16);
+    partial_low   <= delay_low_sum[34:30];
+    partial_high  <= 35'(row_delay[0][39:32]) + 35'(row_delay[1][39:24]) + 35'(row_delay[2][39:16])
+                   + 35'(row_delay[3][39:8]) + 35'(row_delay[4]);
+    partial_link  <= row_link;
+    partial_side  <= row_side;
   end
 
   // Offset from link reference

@@ -1,0 +1,72 @@
+Runs
+====
+
+Every run that decided something, with the stage it reached. Slack is at the
+slow corner (setup) and the fast corner (hold) with ideal clocks, OCV derates
+and uncertainty, read from the placement report. Overflow and DRC count are
+blank until the design is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - synth-first
+     - 3cc6122
+     - synthesis, N = 12
+     - -86.5
+     - -2.2
+     - -22.1
+     -
+     -
+     - 106,289 cells
+   * - synth-n10
+     - 602e67a
+     - synthesis, N = 10
+     -
+     -
+     -
+     -
+     -
+     - 102,966 cells, 13,899 um2
+   * - place-baseline
+     - 602e67a
+     - placement, N = 12, no columns
+     - -257.3
+     - -33.9
+     - -21.4
+     -
+     -
+     - 57.2% of 255.3 x 168.5 um
+   * - place-columns
+     - 79ae979
+     - placement, N = 12, columns
+     - -166.2
+     - -47.9
+     - -22.1
+     -
+     -
+     - 58%
+   * - synth-units
+     - 79ae979
+     - synthesis, N = 10, ABC target per unit
+     - +71.5 (zero wire load)
+     - 0
+     - -22
+     -
+     -
+     - 131,725 cells
+
+The records:
+
+- :doc:`synth-first`
+- :doc:`place-baseline`
+- :doc:`place-columns`
+- :doc:`mutants-first`
