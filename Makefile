@@ -4,14 +4,14 @@ THREADS ?= 4
 CONFIG := signoff/ray_engine.toml
 PYTHON ?= python3
 
-.PHONY: all check test-model test-sram-models cases check-cases bench lint function mutants coverage early check-floorplan signoff clean
+.PHONY: all check test-model test-sram-models four-state cases check-cases bench lint function mutants coverage early check-floorplan signoff clean
 
 all: check
 
 include flow/flow.mk
 
 # Check everything that CI runs
-check: test-model test-sram-models check-cases lint function mutants place early check-floorplan check-columns
+check: test-model test-sram-models four-state check-cases lint function mutants coverage place early check-floorplan check-columns
 
 # Test the reference model
 test-model:
@@ -23,6 +23,14 @@ test-sram-models:
 	iverilog -g2012 -o build/sram/models_tb tests/sram_models_tb.sv sim/fakeram7_64x256.sv sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv
 	vvp -n build/sram/models_tb | tee build/sram/models.log
 	grep -q " 0 failed" build/sram/models.log
+
+# Check the outputs for unknown values in a four-state simulation
+four-state:
+	mkdir -p build/four_state
+	iverilog -g2012 -o build/four_state/tb -s four_state_tb tests/four_state_tb.sv sim/*.sv \
+	  $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+	vvp -n build/four_state/tb | tee build/four_state/run.log
+	grep -q "^1 passed, 0 failed" build/four_state/run.log
 
 # Regenerate the bench cases
 cases:

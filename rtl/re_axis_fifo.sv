@@ -62,12 +62,14 @@ module re_axis_fifo (
 
   // Store one beat per entry
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    localparam logic [2:0] SLOT = 3'(entry);
+
     logic         gated_clk;
     logic [128:0] word;
 
     re_clock_gate u_gate (
       .clk(fabric_clk),
-      .enable(write && write_binary[2:0] == entry),
+      .enable(write && write_binary[2:0] == SLOT),
       .test_enable(scan_en),
       .gated_clk(gated_clk)
     );

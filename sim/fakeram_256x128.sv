@@ -11,8 +11,12 @@ module fakeram_256x128 (
   logic [127:0] memory [0:255];
 
   // Write or read one word a cycle
+  // An unknown enable or address spoils the whole array, as a real macro would.
   always_ff @(posedge clk) begin
-    if (ce_in) begin
+    if ($isunknown(ce_in) || (ce_in && $isunknown({we_in, addr_in}))) begin
+      for (int word = 0; word < $size(memory); word++) memory[word] <= 'x;
+      rd_out <= 'x;
+    end else if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end else begin

@@ -15,14 +15,19 @@ module fakeregfile_128x64 (
 
   // Read port
   always_ff @(posedge rclk) begin
-    if (ren_in) begin
+    if ($isunknown(ren_in) || (ren_in && $isunknown(raddr_in))) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
       rdata_out <= memory[raddr_in];
     end
   end
 
   // Write port, bit mask
+  // An unknown enable or address spoils the whole array, as a real macro would.
   always_ff @(posedge wclk) begin
-    if (wen_in) begin
+    if ($isunknown(wen_in) || (wen_in && $isunknown(waddr_in))) begin
+      for (int word = 0; word < 128; word++) memory[word] <= 'x;
+    end else if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
   end
