@@ -56,7 +56,7 @@ by ``make function`` (``signoff run --only bench``).
      - Vertical M9 straps with via stacks to every rail, M8 as a tie mesh.
      - ``check_power_grid`` on VDD and VSS in ``make pdn`` (CI)
    * - R7
-     - A table streamed through the 58-cycle write window holds the input
+     - A table streamed through the 64-cycle write window holds the input
        FIFO for many updates and makes every record late.
      - medium
      - Ray and pattern tables only with ``run`` clear. Records and register

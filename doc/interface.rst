@@ -203,7 +203,7 @@ last tap write is done.
 Arithmetic
 ----------
 
-``N`` is ``CORDIC_ITERATIONS`` (12 in the delivered block). The constants do
+``N`` is ``CORDIC_ITERATIONS`` (10 in the delivered block). The constants do
 not depend on ``N`` within the accepted range of 10 to 14.
 
 =========  ============================================================
@@ -368,10 +368,10 @@ issued, one a core cycle. Ray ``r`` belongs to link ``r[9:8]`` and cluster
 drained as soon as the previous set has finished draining. Ray 0
 is issued 4 cycles after the tick, so ray 1,023 leaves the issue stage 1,027
 cycles after it. The pipeline from ray issue to the completed tap write takes
-``L = 3 N + 31`` cycles (67 at N = 12). No ray of an update is in flight from
+``L = 3 N + 31`` cycles (61 at N = 10). No ray of an update is in flight from
 ``1,027 + L`` cycles after its tick, so with ``m_axis_tready`` held high a tick
-is accepted exactly when it comes at least ``3 N + 1,058`` cycles (1,094 at
-N = 12) after the last accepted tick. The first beat of the set leaves a few
+is accepted exactly when it comes at least ``3 N + 1,058`` cycles (1,088 at
+N = 10) after the last accepted tick. The first beat of the set leaves a few
 cycles after the last tap write, about 1,100 cycles after the tick (the bench
 reports it as ``update_cycles``).
 

@@ -54,11 +54,11 @@ tap mapper              ``re_tap_map``    2                    tap index, fracti
 tap accumulate          ``re_tap_accum``  3                    read, add, write with forwarding
 ======================  ================  ===================  ==========================================
 
-With ``N`` iterations the pipeline takes ``3 N + 31`` cycles, 67 at N = 12 and
+With ``N`` iterations the pipeline takes ``3 N + 31`` cycles, 61 at N = 10 and
 73 at N = 14, against the bound of 96. Rays issue 4 cycles after the tick, so
 the last tap write of an update is done ``1,027 + 3 N + 31`` cycles after its
-tick (1,094 at N = 12). The output set then drains in 128 cycles, and the next
-tick may come from 1,094 cycles on, which leaves 58 cycles of the 1,152 for
+tick (1,088 at N = 10). The output set then drains in 128 cycles, and the next
+tick may come from 1,088 cycles on, which leaves 64 cycles of the 1,152 for
 configuration writes (the write window).
 
 Each leg runs the vectoring iteration twice. Pass 1 on ``(x, y)`` gives the
@@ -183,5 +183,24 @@ Sizing
 
 ``CORDIC_ITERATIONS`` (10 to 14) moves the cell count most. Each iteration
 adds one stage to each of the four vectoring pipelines and to the rotation
-pipeline. The count at the first synthesis and the value chosen from it are
-recorded in ``runs/``.
+pipeline. The first synthesis, at 12 iterations, gave 106,289 cells against
+the planned 50,000, so the parameter was set to its floor of 10, and the
+planned size is the measured one. The block now synthesizes to 116,680 cells
+(17,103 flip-flops, 116 clock gates), because the range and gain products are
+split into byte stages to meet the period.
+
+The outline follows from the synthesized area at 56% utilization:
+
+================================  ==========
+Item                              um2
+================================  ==========
+Cells, every flop as a scan flop  16,245
+Tap cells                         177
+Macros                            8,298
+Sum                               24,720
+Core at 56%                       44,143
+================================  ==========
+
+At 1.5 to 1 that is a core of 258.8 x 170.6 um (1.516 to 1 on the row and site
+grid), inside a die of 263.1 x 175.0 um with 2.16 um for the pins. The figures
+come from run place-n10 in ``runs/``.

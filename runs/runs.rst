@@ -63,10 +63,38 @@ blank until the design is routed.
      -
      -
      - 131,725 cells
+   * - place-units
+     - 79ae979
+     - placement, N = 10, 131,725 cells, columns, setup repair
+     - -130.9
+     - -32.7
+     - -19.2
+     -
+     -
+     - 27,041 um2, 58%
+   * - synth-bytes
+     - 3a155e5
+     - synthesis, N = 10, byte product stages
+     - +71.6 (zero wire load)
+     - 0
+     - -22.1
+     -
+     -
+     - 116,680 cells, 16,245 um2 with scan flops
+   * - place-n10
+     - 3a155e5
+     - placement, columns, setup repair with SLVT allowed
+     - +12.3
+     - 0
+     - -22.2
+     -
+     -
+     - 24,900 um2, 56.0% of 258.8 x 170.6 um
 
 The records:
 
 - :doc:`synth-first`
 - :doc:`place-baseline`
 - :doc:`place-columns`
+- :doc:`place-n10`
 - :doc:`mutants-first`

@@ -24,25 +24,26 @@ it; the records are in [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | 904.2 ps, WNS >= -45 ps | see runs/runs.rst | place-n10 |
-| Hold at FF | >= 0 | see runs/runs.rst (reported, not repaired) | place-n10 |
-| Throughput (`update_cycles`) | <= 1,152 | 1,092 | bench, N = 10 |
-| Cells | about 50,000 | 131,725 at N = 10 | synth-units |
-| `CORDIC_ITERATIONS` | 10 to 14 | 10 | synth-first |
-| SLVT share | <= 35% | 0% (LVT only) | synth-units |
-| Utilization, outline | 56% at 1.5:1 | see runs/runs.rst | place-n10 |
-| Mutants | 85% and 70% | bars passed, 4 survivors | mutants-first |
-| Static IR drop | 2% per rail | not run | |
+| Core clock at SS, placed, ideal clocks | 904.2 ps, WNS within about -45 ps | WNS +12.3 ps, TNS 0 | place-n10, 3a155e5 |
+| Hold at FF, placed | reported | -22.2 ps at SRAM inputs, not repaired | place-n10, 3a155e5 |
+| Throughput (`update_cycles`) | at most 1,152 | 1,092 | bench, 3a155e5 |
+| Cells | about 50,000 | 116,680 (synthesized, N = 10) | synth-bytes, 3a155e5 |
+| `CORDIC_ITERATIONS` | 10 to 14 | 10 (106,289 cells at 12) | synth-first |
+| SLVT share | at most 35% | 0.1% | place-n10, 3a155e5 |
+| Utilization, outline | 56% at 1.5:1 | 56.0%, core 258.8 x 170.6 um | place-n10, 3a155e5 |
+| Bench coverage | 90% | 99.7% lines, 99.5% branches | coverage, 3a155e5 |
+| Mutants | 85% and 70% | bars passed, 4 survivors | mutants-first, 3cc6122 |
+| Clock trees, routing, IR drop, DRC, LVS | sign-off | not run yet | |
 
 ## Status
 
-Closed: the interface specification, the reference model, the full RTL, the
-testbench and its generated cases (all eleven runs pass), the mutant bars, the
-constraints for both modes, synthesis, the floorplan, the power grid, the
-register columns and placement. Open: clock trees, routing, GDS and the whole
-sign-off run, coverage, and the four-state Icarus run (see `tb/pending`). The
-open items with their figures are listed in `signoff/pending` and
-`tb/pending`.
+Done: the interface specification, the reference model, the full RTL, the
+testbench and its generated cases (all eleven runs pass), the four-state
+Icarus run, coverage, the mutant bars, the constraints for both modes,
+synthesis, the floorplan, the power grid, the register columns and placement
+with timing met at the slow corner. Open: scan stitching, clock trees, routing,
+GDS, the hand-off views and the whole sign-off run. The open items with their
+figures are listed in `signoff/pending`.
 
 ## Using the repository
 
@@ -56,15 +57,16 @@ The test command, which CI runs, is:
 
     make check
 
-It tests the model and the macro models, checks that the committed cases equal
-their generator's output, lints the RTL, runs `signoff run --only
-lock,design,bench` and the mutants, runs the flow through placement, and then
+It tests the model and the macro models, runs the four-state Icarus check,
+checks that the committed cases equal their generator's output, lints the RTL,
+runs `signoff run --only lock,design,bench`, the mutants and coverage, runs the flow through placement, and then
 `signoff run --early` on the placed database, the floorplan check and the
 register-column check. Other targets:
 
 | Target | Does |
 |---|---|
 | `make bench` | all bench cases with the project's own Verilator build |
+| `make four-state` | the partial-links case in Icarus, failing on any unknown output |
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, rerun only when its inputs' content changes |
 | `make signoff` | the whole sign-off run |
