@@ -31,12 +31,18 @@ source /opt/signoff/sdc.tcl
 # Functional ports
 # The tester holds the functional inputs low through the whole shift, so they drive no path in this mode.
 set_case_analysis 0 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast tick m_axis_tready}]
-# The functional outputs follow the shifting flops and are not observed by the tester during shift.
-set_false_path -to [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
 
-# Clock arrivals for the scan ports
+# Clock arrivals
 set fabric [at_mean_arrival fabric_clk]
 set core [at_mean_arrival core_clk]
+
+# Functional outputs keep their budgets
+# They follow the shifting flops, so they are timed as in the functional mode.
+set_output_delay {*}$fabric -max 1100 [get_ports s_axis_tready]
+set_output_delay {*}$fabric -min 0 [get_ports s_axis_tready]
+set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
+set_output_delay {*}$core -max 360 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
 
 # Scan ports
 # The chains are stitched after synthesis and may run in either domain, so each scan port is timed against both clocks.
@@ -65,14 +71,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [ge
 set_false_path -hold -from [get_ports fabric_rst_n] -to [get_pins u_resets.u_fabric_pin.stage1*/D]
 
 # Crossings into core_clk
+# The FIFO word select needs no bound here, because with scan_en high every flop takes SI and the entries reach no D pin.
 # Gray write pointer. One core period of skew keeps a single pointer step in each core cycle at the synchronizer.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_pins u_fifo.u_write_sync.stage1*/D]
 # The write pointer synchronizer has no hold requirement.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins u_fifo.u_write_sync.stage1*/D]
-# FIFO word select. An entry holds still from its write until its pointer has passed the synchronizer, two core cycles at least, so one core period is a safe bound.
-set_max_delay 10000 -ignore_clock_latency -from [get_cells u_fifo.g_entry*.word*] -to [get_clocks core_clk]
-# The selected entry is stable when the read side samples it, so it has no hold requirement.
-set_false_path -hold -from [get_cells u_fifo.g_entry*.word*] -to [get_clocks core_clk]
 # Fabric reset request, carried to packet_rst. It is a level held until seen back, so one core period is ample.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_pins u_resets.u_packet.stage1*/D]
 # The request synchronizer has no hold requirement.

@@ -25,3 +25,14 @@ The kit's own fakeram_256x128 model was also run through
 
     FAIL table overwrite: read ...0003, expected ...0001
     5 passed, 1 failed
+
+Second run
+----------
+
+On commit 629b28a, with the drain-rate check in the bench and the byte-stage
+range and gain units, both bars passed again in 231 s. The ``beat_taken``
+mutant is now caught. The survivors are the ``fill_b`` and cluster-stall
+mutants above, the same azimuth bit 1, and ``u_range.row_side[23]`` stuck at 1,
+which is elevation bit 5 of the RX leg. The row index is
+``(elevation + 16384 + 512) >> 10``, so elevation bits 8 to 0 never reach an
+output either.

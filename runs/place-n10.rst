@@ -38,3 +38,19 @@ reported here and not repaired.
 
 ``flow/check_floorplan.tcl`` and ``flow/check_columns.tcl`` both pass on this
 database (every register column on its site, no displacement).
+
+The column script fixed 9,370 registers (``build/flow/register_columns.rpt``)::
+
+    Group                        Placed Stages   Pitch    x min    x max    y min    y max
+    TX pass 1 (u_leg_tx.u_horizontal)   1830     11    5.62   81.594  139.104  121.500  168.750
+    TX pass 2 (u_leg_tx.u_vertical)   1326     11    5.62   81.594  139.104   79.920  114.750
+    RX pass 2 (u_leg_rx.u_vertical)    952     11    5.62   81.594  139.104   49.410   75.060
+    RX pass 1 (u_leg_rx.u_horizontal)   1456     11    5.62   81.594  139.104    5.940   44.010
+    Range (u_range)                1239      7    5.56  168.318  203.040   88.290  172.800
+    Gain (u_gain)                   958      5    5.89  203.256  228.150   88.290  172.800
+    Rotation (u_rotation) 1         676      7    6.59  187.326  228.204   45.090   72.090
+    Rotation (u_rotation) 2         645      7    6.59  187.164  227.934    2.160   36.180
+    Tap accumulate (u_tap_accum)    288      3    5.89  230.202  243.324   72.630  102.330
+
+No register was left unplaced or landed outside the core or on a macro, and
+after repair and legalization the largest displacement is 0.000 um.

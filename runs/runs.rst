@@ -98,3 +98,4 @@ The records:
 - :doc:`place-columns`
 - :doc:`place-n10`
 - :doc:`mutants-first`
+- :doc:`own-checks`
