@@ -87,3 +87,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_resets.u_packet
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_resets.u_core_seen.stage1*/D]
 # The core reset synchronizer has no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_resets.u_core_seen.stage1*/D]
+
+# Scan lockup latches
+# The chains are stitched after placement, so the latches exist only from then on.
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+    # A lockup latch hands a chain from a fabric_clk flop to a core_clk flop's SI and is used only in shift. Bound it like the other crossings.
+    set_max_delay 904.2 -ignore_clock_latency -from [get_cells scan_lockup_*] -to [get_clocks core_clk]
+    # The latch output reaches only SI pins, which capture nothing while scan_en is low, so it has no hold requirement.
+    set_false_path -hold -from [get_cells scan_lockup_*] -to [get_clocks core_clk]
+}

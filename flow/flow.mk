@@ -13,6 +13,8 @@ export THREADS
 SYNTH_INPUTS = flow/synth.tcl $(sort $(wildcard rtl/*.sv))
 FLOORPLAN_INPUTS = flow/settings.tcl flow/floorplan.tcl
 PDN_INPUTS = flow/settings.tcl flow/pdn.tcl
+SCAN_INPUTS = flow/settings.tcl flow/scan_stitch.tcl $(FUNC_SDC)
+CTS_INPUTS = flow/settings.tcl flow/cts.tcl $(FUNC_SDC)
 PLACE_INPUTS = flow/settings.tcl flow/place.tcl flow/layout_image.py $(FUNC_SDC) \
 	$(wildcard flow/register_columns.tcl)
 
@@ -39,7 +41,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check-floorplan check-columns
+.PHONY: synth floorplan pdn place scan cts check-floorplan check-columns
 
 synth:
 	$(call run_stage,synth,$(SYNTH_DIR),$(SYNTH_INPUTS),$(SYNTH_DIR)/ray_engine.v,\
@@ -57,6 +59,15 @@ pdn: floorplan
 place: pdn
 	$(call run_stage,place,$(FLOW_DIR),$(FLOW_DIR)/pdn.sha256 $(PLACE_INPUTS),\
 		$(FLOW_DIR)/4_place.odb,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/place.tcl)
+
+scan: place
+	$(call run_stage,scan,$(FLOW_DIR),$(FLOW_DIR)/place.sha256 $(SCAN_INPUTS),\
+		$(FLOW_DIR)/4_1_scan.odb,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/scan_stitch.tcl)
+	@head -n 27 $(FLOW_DIR)/scan_chains.rpt
+
+cts: scan
+	$(call run_stage,cts,$(FLOW_DIR),$(FLOW_DIR)/scan.sha256 $(CTS_INPUTS),\
+		$(FLOW_DIR)/5_cts.odb,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/cts.tcl)
 
 # Check the placed block against the floorplan and scan targets
 check-floorplan: place

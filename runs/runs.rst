@@ -90,6 +90,15 @@ blank until the design is routed.
      -
      -
      - 24,900 um2, 56.0% of 258.8 x 170.6 um
+   * - cts-first
+     - (this commit)
+     - scan stitch and clock tree, repaired at both corners
+     - -146.8
+     - -1.3
+     - -1.6
+     -
+     -
+     - 134,755 cells, 6,256 hold cells
 
 The records:
 
@@ -99,3 +108,4 @@ The records:
 - :doc:`place-n10`
 - :doc:`mutants-first`
 - :doc:`own-checks`
+- :doc:`cts-first`

@@ -1,0 +1,296 @@
+# Ray engine clock tree
+
+source flow/settings.tcl
+set_thread_count $threads
+read_db $flow_dir/4_1_scan.odb
+set block [ord::get_db_block]
+set start_time [clock seconds]
+proc progress {message} {
+    global start_time
+    puts [format "\[%4.1f min\] %s" [expr {([clock seconds] - $start_time) / 60.0}] $message]
+}
+
+# Find the Vt flavours in the block
+set flavours {}
+foreach inst [$block getInsts] {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour]
+        && $flavour ni $flavours} {
+        lappend flavours $flavour
+    }
+}
+if {"SL" ni $flavours} { lappend flavours SL }
+
+# Read the SLVT cells where the database lacks them
+# Placed databases from before the floorplan read them hold no SLVT masters, and the
+# tree builder and repair then pick cells that cannot be placed.
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+    read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
+
+# Read the slow and fast libraries
+# The macros have a single view, which is read at both corners.
+define_corners slow fast
+foreach flavour [lsort $flavours] {
+    foreach file [liberty_files $flavour SS] { read_liberty -corner slow $file }
+    foreach file [liberty_files $flavour FF] { read_liberty -corner fast $file }
+}
+foreach master $macro_masters {
+    read_liberty -corner slow $lib_dir/$master.lib
+    read_liberty -corner fast $lib_dir/$master.lib
+}
+read_sdc $func_sdc
+
+# Set wire parasitics
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 and
+# above, and M5 has 19, so its value is used for clock nets.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Detach the SRAM clock pins
+# The tree builder would put the macros on a tree of their own, which lands them far
+# from the registers' latency. They are hung on the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        dict lappend macro_clocks [$inst getName] [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+progress "Detached the clock pins of [dict size $macro_clocks] macros"
+
+# Build the tree
+set flop_flavour [lindex [lsort $flavours] 0]
+foreach inst [$block getInsts] {
+    if {[regexp {^SDFHx\d_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flop_flavour]} break
+}
+set tree_buffers [list BUFx12f_ASAP7_75t_$flop_flavour BUFx8_ASAP7_75t_$flop_flavour]
+# Dummy loads are left out, because with two corners read the tree builder picks
+# one from the fast library, finds no master for it and stops (CTS-0118).
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$flop_flavour -buf_list $tree_buffers \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+progress "Built the clock tree"
+
+# Find the register tree's taps
+# A tap is a tree buffer whose input traces back through buffers alone to the
+# macro's old clock net, so that no clock gate stands between it and the port.
+proc tree_root {net} {
+    for {set hops 0} {$hops < 64} {incr hops} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; break }
+        }
+        if {$driver eq ""} { return [$net getName] }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set root [tree_root [[$inst findITerm A] getNet]]
+    if {$root eq ""} continue
+    dict lappend taps $root [list $inst $net]
+}
+
+# Measure a clock arrival at a pin in ps, midway between early and late
+proc arrival_at {pin_name clock corner} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $times $clock $corner]} { return "" }
+    return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+# Measure the taps once
+set ::clock_tree_built 1
+dict for {root entries} $taps {
+    dict set taps $root [lmap entry $entries {
+        lassign $entry buffer net
+        list $buffer $net [arrival_at [$buffer getName]/Y $root slow]
+    }]
+}
+
+# Rank the taps by their expected miss in ps
+# The delay from a tap to the macro pins is taken as a fixed part for the buffer
+# plus a part for each micron of wire.
+proc rank_taps {macro fixed per_micron} {
+    global taps macro_clocks targets
+    set pins [dict get $macro_clocks $macro]
+    set box [[lindex $pins 0 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ranked {}
+    foreach tap [dict get $taps [lindex $pins 0 1]] {
+        lassign $tap buffer net arrival
+        if {$arrival eq ""} continue
+        set location [$buffer getLocation]
+        set distance [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / 1000.0}]
+        if {$distance > 150.0} continue
+        set miss [expr {abs($arrival + $fixed + $per_micron * $distance - [dict get $targets $macro])}]
+        lappend ranked [list $miss $net $distance $arrival]
+    }
+    return [lsort -real -index 0 $ranked]
+}
+
+# Hang the SRAM clock pins on the register tree
+# Each macro gets a buffer of its own at its clock pins, so the pins' 25 fF stays off
+# the register tree, and the buffer is fed from the tap whose slow-corner arrival
+# puts the pins about 60 ps ahead of the mean register arrival. The macros'
+# inputs need 50 ps of hold, which the early clock gives without hold buffers. A
+# second pass corrects the macros that missed by more than 10 ps, with the delay
+# that the buffer and wire showed.
+set macro_lead 60.0
+set buffer_delay 36.0
+set wire_delay 0.35
+set targets {}
+set chosen {}
+set macro_buffers {}
+set db [ord::get_db]
+dict for {macro pins} $macro_clocks {
+    set clock [lindex $pins 0 1]
+    if {![dict exists $taps $clock]} { error "no tree buffer reaches $clock for $macro" }
+    if {![info exists register_mean($clock)]} {
+        set register_mean($clock) [mean_clock_arrival $clock slow]
+    }
+    dict set targets $macro [expr {$register_mean($clock) - $macro_lead}]
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $tree_buffers 0]] clock_buffer_[string map {. _} $macro]]
+    set net [odb::dbNet_create $block clock_[string map {. _} $macro]]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins { [lindex $pin 0] connect $net }
+    set box [[lindex $pins 0 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers $macro $buffer
+    set tap [lindex [rank_taps $macro $buffer_delay $wire_delay] 0]
+    dict set chosen $macro $tap
+    [$buffer findITerm A] connect [lindex $tap 1]
+}
+detailed_placement
+estimate_parasitics -placement
+
+set moved 0
+dict for {macro tap} $chosen {
+    lassign $tap expected net distance tap_arrival
+    set pin $macro/[[[lindex [dict get $macro_clocks $macro] 0 0] getMTerm] getName]
+    set arrival [arrival_at $pin [lindex [dict get $macro_clocks $macro] 0 1] slow]
+    progress [format "%s on %s (%.1f um): tap %.1f ps, pins %.1f ps, target %.1f ps" \
+        $macro [$net getName] $distance $tap_arrival $arrival [dict get $targets $macro]]
+    if {abs($arrival - [dict get $targets $macro]) <= 10.0} continue
+    set fixed [expr {$arrival - $tap_arrival - $wire_delay * $distance}]
+    set better [lindex [rank_taps $macro $fixed $wire_delay] 0]
+    if {[lindex $better 1] ne $net} {
+        dict set chosen $macro $better
+        set input [[dict get $macro_buffers $macro] findITerm A]
+        $input disconnect
+        $input connect [lindex $better 1]
+        incr moved
+    }
+}
+if {$moved} { estimate_parasitics -placement }
+progress "Hung [dict size $macro_clocks] macros on the register tree ($moved moved in the second pass)"
+
+# Reread the constraints on the built tree
+# The port budgets count from the mean register arrival, which the tree has moved.
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report timing before repair
+proc timing_summary {} {
+    return [list \
+        [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
+        [sta::worst_slack -min -scene fast] [sta::total_negative_slack -min -scene fast]]
+}
+set timing_before [timing_summary]
+progress [format "Before repair: setup WNS %.1f TNS %.1f (slow), hold WNS %.1f TNS %.1f (fast)" {*}$timing_before]
+report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
+
+# Repair setup
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin 0 -repair_tns 50
+progress [format "After setup repair: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" {*}[timing_summary]]
+
+# Repair hold
+# HB delay cells are freed for hold repair only, because the platform's *xp* pattern
+# bars them and plain buffers cost about twice as many cells.
+set cells_before_hold [llength [$block getInsts]]
+unset_dont_use {HB*_ASAP7*}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_dont_use {HB*_ASAP7*}
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+progress [format "After hold repair: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" {*}[timing_summary]]
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+set timing_after [timing_summary]
+progress [format "After legalizing: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" {*}$timing_after]
+
+# Write the database
+write_db $flow_dir/5_cts.odb
+
+# Report the tree and timing
+set report $flow_dir/5_cts.rpt
+sta::redirect_file_begin $report
+puts "Clock tree"
+foreach clock {core_clk fabric_clk} {
+    foreach scene {slow fast} {
+        puts [format "%-10s %-4s mean register arrival %6.1f ps" $clock $scene [mean_clock_arrival $clock $scene]]
+    }
+}
+foreach scene {slow fast} {
+    report_clock_skew -setup -scenes $scene -digits 1
+    report_clock_latency -scenes $scene -digits 1
+}
+puts ""
+puts "SRAM clock pins"
+puts [format "%-24s %-28s %8s %8s %8s %8s" Macro Tap "Wire um" "Target" "Slow" "Fast"]
+dict for {macro tap} $chosen {
+    lassign $tap expected net distance
+    set pin $macro/[[[lindex [dict get $macro_clocks $macro] 0 0] getMTerm] getName]
+    puts [format "%-24s %-28s %8.1f %8.1f %8.1f %8.1f" $macro [$net getName] $distance \
+        [dict get $targets $macro] [arrival_at $pin core_clk slow] [arrival_at $pin core_clk fast]]
+}
+puts ""
+puts "Timing (ps)"
+puts [format "%-18s %10s %10s" "" "Before" "After"]
+foreach label {"Setup WNS (slow)" "Setup TNS (slow)" "Hold WNS (fast)" "Hold TNS (fast)"} first $timing_before last $timing_after {
+    puts [format "%-18s %10.1f %10.1f" $label $first $last]
+}
+puts "Cells added by setup repair: [expr {$cells_before_hold - $cells_before}]"
+puts "Hold buffers: $hold_buffers"
+set slvt_cells 0
+set all_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    incr all_cells
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt_cells }
+}
+puts [format "SLVT cells %d of %d (%.1f%%, limit 35%%)" $slvt_cells $all_cells [expr {100.0 * $slvt_cells / $all_cells}]]
+puts ""
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+puts ""
+puts "Setup at the slow corner"
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1
+puts "Hold at the fast corner"
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1
+sta::redirect_file_end
+progress "Wrote $flow_dir/5_cts.odb and $report"
