@@ -91,7 +91,7 @@ blank until the design is routed.
      -
      - 24,900 um2, 56.0% of 258.8 x 170.6 um
    * - cts-first
-     - (this commit)
+     - 299c609
      - scan stitch and clock tree, repaired at both corners
      - -146.8
      - -1.3
