@@ -95,7 +95,7 @@ by ``make function`` (``signoff run --only bench``).
      - medium
      - Cell count taken at the first synthesis, ``CORDIC_ITERATIONS`` set from
        it. SRAM clocks join the register tree early, so hold is met by skew.
-     - cell count in ``runs/``; hold buffer count after repair (open)
+     - cell count in ``runs/``; hold cells after the first clock tree: 6,256, most on scan hops (run cts-first, not closed)
    * - D1
      - After a core reset alone, the rest of a cut packet was decoded as a new
        packet, and could set ``run``.

@@ -33,7 +33,8 @@ it; the records are in [runs/](runs/runs.rst).
 | Utilization, outline | 56% at 1.5:1 | 56.0%, core 258.8 x 170.6 um | place-n10, 3a155e5 |
 | Bench coverage | 90% | 99.7% lines, 99.5% branches | coverage, 3a155e5 |
 | Mutants | 85% and 70% | bars passed, 4 survivors | mutants-first, 3cc6122 |
-| Clock trees, routing, IR drop, DRC, LVS | sign-off | not run yet | |
+| After scan stitch and clock tree (first pass) | setup and hold met | setup -146.8 ps, hold -1.6 ps, 6,256 hold cells | cts-first, 299c609 |
+| Routing, IR drop, DRC, LVS | sign-off | not run yet | |
 
 ## Status
 
@@ -41,8 +42,10 @@ Done: the interface specification, the reference model, the full RTL, the
 testbench and its generated cases (all eleven runs pass), the four-state
 Icarus run, coverage, the mutant bars, the constraints for both modes,
 synthesis, the floorplan, the power grid, the register columns and placement
-with timing met at the slow corner. Open: scan stitching, clock trees, routing,
-GDS, the hand-off views and the whole sign-off run. The open items with their
+with timing met at the slow corner. A first scan stitch and clock tree exist
+as make stages (`make cts`) but miss setup on the tick-to-clock-gate paths.
+Open: closing the clock-tree stage, routing, GDS, the hand-off views and the
+whole sign-off run. The open items with their
 figures are listed in `signoff/pending`.
 
 ## Using the repository
@@ -68,7 +71,7 @@ register-column check. Other targets:
 | `make bench` | all bench cases with the project's own Verilator build |
 | `make four-state` | the partial-links case in Icarus, failing on any unknown output |
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
-| `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, rerun only when its inputs' content changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts` | one flow stage each, rerun only when its inputs' content changes |
 | `make signoff` | the whole sign-off run |
 
 `build/` holds every result and is never committed.
