@@ -79,6 +79,14 @@ cycle that its contribution arrives, adds in the next and writes in the one
 after. Two later rays to the same word take the sum from the forwarding
 registers, because the macro still returns the old word.
 
+Each tap holds 24-bit I and Q sums. A contribution has at most 16 bits and a
+link has 256 rays, so by the register-growth rule the sums need
+``16 + log2(256) = 24`` bits, and they wrap in two's complement rather than
+saturate, since an intermediate wrap is undone once the true sum fits. The
+rule and the wrap are explained in the lesson "CIC and halfband filters"
+(section "The CIC decimator") and in "CIC filters", step 7 of its learning
+series. The phase wraps modulo one turn for the same reason.
+
 Memories
 --------
 

@@ -137,7 +137,7 @@ class Scene:
         self.inverse_wavelength = int(round(2 ** 32 / to_units(0.030)))
         self.delay_scale = DELAY_SCALE
 
-    # Fill helpers
+    # Fill functions
 
     def random_rays(self, spread=25.0, height=4.0, links=range(4)):
         for link in links:
