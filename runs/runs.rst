@@ -109,3 +109,9 @@ The records:
 - :doc:`mutants-first`
 - :doc:`own-checks`
 - :doc:`cts-first`
+
+The pictures (``place*.png``) are drawn from the placed database by the
+picture step of ``flow/place.tcl`` with ``flow/layout_image.py``: each cell in
+the colour of its unit and the macros in dark grey. ``place.png`` is from run
+place-n10, ``place_units_n10.png`` from place-units, ``place_columns_n12.png``
+from place-columns and ``place_baseline_n12.png`` from place-baseline.
