@@ -349,7 +349,8 @@ advanced.
 Ticks
 ^^^^^
 
-A tick is accepted when all of these hold in its cycle:
+The ``tick`` pin is registered, so a tick is judged in the cycle after the pin
+is high. It is accepted when all of these hold in that cycle:
 
 - ``run`` is set,
 - the clear sweep after the last core reset is done,
@@ -366,10 +367,10 @@ first record at this tick is loaded for it), and rays 0 to 1,023 are
 issued, one a core cycle. Ray ``r`` belongs to link ``r[9:8]`` and cluster
 ``r[9:4]``. When the last tap write of the update is done the filled set is
 drained as soon as the previous set has finished draining. Ray 0
-is issued 4 cycles after the tick, so ray 1,023 leaves the issue stage 1,027
-cycles after it. The pipeline from ray issue to the completed tap write takes
+is issued 5 cycles after the tick pin, so ray 1,023 leaves the issue stage
+1,028 cycles after it. The pipeline from ray issue to the completed tap write takes
 ``L = 3 N + 31`` cycles (61 at N = 10). No ray of an update is in flight from
-``1,027 + L`` cycles after its tick, so with ``m_axis_tready`` held high a tick
+``1,028 + L`` cycles after its tick, so with ``m_axis_tready`` held high a tick
 is accepted exactly when it comes at least ``3 N + 1,058`` cycles (1,088 at
 N = 10) after the last accepted tick. The first beat of the set leaves a few
 cycles after the last tap write, about 1,100 cycles after the tick (the bench
@@ -392,7 +393,7 @@ table word and a ray's read of the same macro    cannot meet: table words wait f
                                                  flight, and table packets need ``run`` clear
 two rays adding to one tap in adjacent cycles    both contributions are added (forwarding)
 tick and drain of the set it would fill          tick dropped with overrun
-tick and a packet decoded in the same cycle      the packet applies at the following tick
+tick judged and a packet decoded in one cycle    the packet applies at the following tick
 two records for one link before a tick           the later one is taken
 core reset and a transfer between the clocks     see `Resets`_
 ===============================================  =============================================

@@ -55,10 +55,12 @@ tap accumulate          ``re_tap_accum``  3                    read, add, write 
 ======================  ================  ===================  ==========================================
 
 With ``N`` iterations the pipeline takes ``3 N + 31`` cycles, 61 at N = 10 and
-73 at N = 14, against the bound of 96. Rays issue 4 cycles after the tick, so
-the last tap write of an update is done ``1,027 + 3 N + 31`` cycles after its
-tick (1,088 at N = 10). The output set then drains in 128 cycles, and the next
-tick may come from 1,088 cycles on, which leaves 64 cycles of the 1,152 for
+73 at N = 14, against the bound of 96. The tick pin is registered and rays
+issue 4 cycles after the registered tick, so the last tap write of an update is
+done ``1,028 + 3 N + 31`` cycles after the tick pin (1,089 at N = 10). The
+next tick is judged a cycle after its own pin, so it may come 1,088 cycles
+after the last. The output set then drains in 128 cycles, and the
+1,088 cycles between ticks leave 64 cycles of the 1,152 for
 configuration writes (the write window).
 
 Each leg runs the vectoring iteration twice. Pass 1 on ``(x, y)`` gives the

@@ -10,6 +10,7 @@ PACKET_BEATS = {ENDPOINT: 4, CLUSTER: 3, RAY: 257, PATTERN: 257, REGISTER: 3, CO
 TABLES = ('cs', 'ray0', 'ray1', 'pat_tx', 'pat_rx')
 
 # Fixed delays of the update sequence in core cycles
+TICK_REGISTER = 1
 ISSUE_DELAY = 4
 SWEEP_CYCLES = 128
 RESET_SYNC = 2
@@ -319,8 +320,14 @@ class RayEngine:
     # Ticks
 
     def tick(self, time, early=0.0, late=0.0):
-        """Apply a tick. early and late bound how far the real time can lie from time."""
+        """Apply a tick seen at the pin at time. early and late bound how far the real time can lie from time.
+
+        The pin is registered, so the tick is judged TICK_REGISTER cycles later.
+        """
         self.advance(time)
+        time += TICK_REGISTER
+        if self.open and time >= self.open.done:
+            self._close()
         if time < self.sweep_done or not self.run:
             if self.run and time + late + 2 > self.sweep_done - 1 and time - early - 2 < self.sweep_done:
                 raise TimingError('tick at %.1f too close to the end of the clear sweep' % time)

@@ -49,10 +49,22 @@ module re_sequencer
   logic               drain_candidate;
   logic               drain_begin;
 
+  // Register the tick pin
+  // The tick is judged a cycle after the pin so that the port's input budget does
+  // not run on into the enables of the clock gates, which sit early in the tree.
+  logic tick_registered;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      tick_registered <= 1'b0;
+    else
+      tick_registered <= tick;
+  end
+
   // Accept or drop the tick
-  assign tick_accept = tick && run && sweep_done && !rst && !in_flight
+  assign tick_accept = tick_registered && run && sweep_done && !rst && !in_flight
                     && set_state[fill_set] == SET_FREE;
-  assign tick_dropped = tick && run && sweep_done && !rst && !tick_accept;
+  assign tick_dropped = tick_registered && run && sweep_done && !rst && !tick_accept;
 
   // Clear both sets after reset
   always_ff @(posedge clk) begin

@@ -26,7 +26,7 @@ it; the records are in [runs/](runs/runs.rst).
 |---|---|---|---|
 | Core clock at SS, placed, ideal clocks | 904.2 ps, WNS within about -45 ps | WNS +12.3 ps, TNS 0 | place-n10, 3a155e5 |
 | Hold at FF, placed | reported | -22.2 ps at SRAM inputs, not repaired | place-n10, 3a155e5 |
-| Throughput (`update_cycles`) | at most 1,152 | 1,092 | bench, 3a155e5 |
+| Throughput (`update_cycles`) | at most 1,152 | 1,093 (tick pin registered) | bench, tick-register |
 | Cells | about 50,000 | 116,680 (synthesized, N = 10) | synth-bytes, 3a155e5 |
 | `CORDIC_ITERATIONS` | 10 to 14 | 10 (106,289 cells at 12) | synth-first |
 | SLVT share | at most 35% | 0.1% | place-n10, 3a155e5 |
