@@ -240,8 +240,23 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+progress [format "After legalizing: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" {*}[timing_summary]]
+
+# Mend the hold that legalizing broke
+# Moved cells lengthen a few short paths again, so hold is repaired once more on
+# the legal placement, and the few new buffers are legalized in turn.
+for {set round 1} {$round <= 2 && [sta::worst_slack -min -scene fast] < 0} {incr round} {
+    set cells_before_round [llength [$block getInsts]]
+    unset_dont_use {HB*_ASAP7*}
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+    set_dont_use {HB*_ASAP7*}
+    incr hold_buffers [expr {[llength [$block getInsts]] - $cells_before_round}]
+    detailed_placement
+    estimate_parasitics -placement
+    progress [format "After hold round $round: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" {*}[timing_summary]]
+}
+check_placement -verbose
 set timing_after [timing_summary]
-progress [format "After legalizing: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" {*}$timing_after]
 
 # Write the database
 write_db $flow_dir/5_cts.odb

@@ -15,8 +15,13 @@ FLOORPLAN_INPUTS = flow/settings.tcl flow/floorplan.tcl
 PDN_INPUTS = flow/settings.tcl flow/pdn.tcl
 SCAN_INPUTS = flow/settings.tcl flow/scan_stitch.tcl $(FUNC_SDC)
 CTS_INPUTS = flow/settings.tcl flow/cts.tcl $(FUNC_SDC)
+GRT_INPUTS = flow/settings.tcl flow/corners.tcl flow/grt.tcl $(FUNC_SDC)
+ROUTE_INPUTS = flow/settings.tcl flow/route.tcl
+FINAL_INPUTS = flow/settings.tcl flow/corners.tcl flow/final.tcl $(FUNC_SDC)
+GDS_INPUTS = flow/gds.py
 PLACE_INPUTS = flow/settings.tcl flow/place.tcl flow/layout_image.py $(FUNC_SDC) \
 	$(wildcard flow/register_columns.tcl)
+VIEWS_INPUTS = flow/settings.tcl flow/views.tcl $(FUNC_SDC)
 
 # Run a stage only when the content of its inputs has changed
 # Arguments: stage, stamp directory, input files, output file, command.
@@ -41,7 +46,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place scan cts check-floorplan check-columns
+.PHONY: synth floorplan pdn place scan cts grt route final gds views report-signoff check-floorplan check-columns
 
 synth:
 	$(call run_stage,synth,$(SYNTH_DIR),$(SYNTH_INPUTS),$(SYNTH_DIR)/ray_engine.v,\
@@ -68,6 +73,40 @@ scan: place
 cts: scan
 	$(call run_stage,cts,$(FLOW_DIR),$(FLOW_DIR)/scan.sha256 $(CTS_INPUTS),\
 		$(FLOW_DIR)/5_cts.odb,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/cts.tcl)
+
+grt: cts
+	$(call run_stage,grt,$(FLOW_DIR),$(FLOW_DIR)/cts.sha256 $(GRT_INPUTS),\
+		$(FLOW_DIR)/5_1_grt.odb,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/grt.tcl)
+	@head -n 8 $(FLOW_DIR)/5_1_grt.rpt
+
+route: grt
+	$(call run_stage,route,$(FLOW_DIR),$(FLOW_DIR)/grt.sha256 $(ROUTE_INPUTS),\
+		$(FLOW_DIR)/5_2_route.odb,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/route.tcl)
+
+final: route
+	$(call run_stage,final,$(FLOW_DIR),$(FLOW_DIR)/route.sha256 $(FINAL_INPUTS),\
+		$(FLOW_DIR)/6_final.odb,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/final.tcl)
+	@head -n 1 $(FLOW_DIR)/6_final.rpt
+
+gds: final
+	$(call run_stage,gds,$(FLOW_DIR),$(FLOW_DIR)/final.sha256 $(GDS_INPUTS),\
+		$(FLOW_DIR)/6_final.gds,$(PYTHON) flow/gds.py $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds)
+
+# Write the integration views of the final database
+# The abstract, netlists and SPEF come from one session. Each corner's Liberty
+# view is written in a session of its own, because a session with both corners
+# loaded gives the fast view the slow clock-to-output values.
+views: final
+	$(call run_stage,views,$(FLOW_DIR)/views,$(FLOW_DIR)/final.sha256 $(VIEWS_INPUTS),\
+		$(FLOW_DIR)/views/ray_engine.spef,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/views.tcl)
+	$(call run_stage,views_ss,$(FLOW_DIR)/views,$(FLOW_DIR)/views/views.sha256 $(VIEWS_INPUTS),\
+		$(FLOW_DIR)/views/ray_engine_ss.lib,VIEW_CORNER=SS $(OPENROAD) -no_init -threads $(THREADS) -exit flow/views.tcl)
+	$(call run_stage,views_ff,$(FLOW_DIR)/views,$(FLOW_DIR)/views/views.sha256 $(VIEWS_INPUTS),\
+		$(FLOW_DIR)/views/ray_engine_ff.lib,VIEW_CORNER=FF $(OPENROAD) -no_init -threads $(THREADS) -exit flow/views.tcl)
+
+# Report utilization, SLVT share and clock insertion delay of the final database
+report-signoff: final
+	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/report_signoff.tcl
 
 # Check the placed block against the floorplan and scan targets
 check-floorplan: place

@@ -1,0 +1,68 @@
+# Ray engine global route
+
+source flow/settings.tcl
+set_thread_count $threads
+read_db [setting GRT_INPUT $flow_dir/5_cts.odb]
+set block [ord::get_db_block]
+source flow/corners.tcl
+
+# Route globally
+# M2 and M3 carry most pin access in the dense logic, so they keep more of their
+# tracks back than the layers above.
+set_global_routing_layer_adjustment M2 [setting ROUTE_ADJUSTMENT_M2 0.45]
+set_global_routing_layer_adjustment M3 [setting ROUTE_ADJUSTMENT_M3 0.35]
+set_global_routing_layer_adjustment M4-M7 [setting ROUTE_ADJUSTMENT_UPPER 0.2]
+set congestion $flow_dir/grt_congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose
+estimate_parasitics -global_routing
+set timing_routed [timing_summary]
+progress [format "Routed globally: $timing_format" {*}$timing_routed]
+
+# Repair slews and loads on routed parasitics
+set cells_before [llength [$block getInsts]]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+progress [format "After design repair: $timing_format" {*}[timing_summary]]
+
+# Repair setup and hold on routed parasitics
+# HB delay cells are freed for hold repair only, because the platform's *xp* pattern
+# bars them and plain buffers cost about twice as many cells.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 50
+unset_dont_use {HB*_ASAP7*}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+set_dont_use {HB*_ASAP7*}
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+set timing_repaired [timing_summary]
+set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
+progress [format "After timing repair: $timing_format" {*}$timing_repaired]
+
+# Write the database
+check_placement -verbose
+write_db $flow_dir/5_1_grt.odb
+
+# Report the route and timing
+set report $flow_dir/5_1_grt.rpt
+sta::redirect_file_begin $report
+puts "Timing (ps)"
+puts [format "%-18s %10s %10s" "" "Routed" "Repaired"]
+foreach label {"Setup WNS (slow)" "Setup TNS (slow)" "Hold WNS (fast)" "Hold TNS (fast)"} \
+        first $timing_routed last $timing_repaired {
+    puts [format "%-18s %10.1f %10.1f" $label $first $last]
+}
+puts "Cells added by repair: $cells_added"
+puts ""
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+puts ""
+puts "Setup at the slow corner"
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1
+puts "Hold at the fast corner"
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1
+sta::redirect_file_end
+progress "Wrote $flow_dir/5_1_grt.odb and $report"

@@ -1,0 +1,34 @@
+# Ray engine detailed route
+
+source flow/settings.tcl
+set_thread_count $threads
+read_db $flow_dir/5_1_grt.odb
+set block [ord::get_db_block]
+set start_time [clock seconds]
+proc progress {message} {
+    global start_time
+    puts [format "\[%5.1f min\] %s" [expr {([clock seconds] - $start_time) / 60.0}] $message]
+}
+if {![grt::have_routes]} { error "5_1_grt.odb holds no global routes" }
+
+# Route in detail
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $flow_dir/5_2_route_drc.rpt -drc_report_iter_step 10 \
+    -droute_end_iter [setting ROUTE_ITERATIONS 64] -verbose 1
+set report [open $flow_dir/5_2_route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+progress "Routed in detail, $markers markers left"
+
+# Fill the rows
+# Plain fillers only, because decap cells placed after routing can break spacing
+# to the wires above them.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+progress "Filled the rows"
+
+# Write the database
+write_db $flow_dir/5_2_route.odb
+progress "Wrote $flow_dir/5_2_route.odb"
