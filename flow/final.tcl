@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set_thread_count $threads
-read_db [setting FINAL_INPUT $flow_dir/5_2_route.odb]
+read_db [setting FINAL_INPUT $flow_dir/5_3_eco.odb]
 set block [ord::get_db_block]
 source flow/corners.tcl
 

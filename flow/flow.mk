@@ -17,6 +17,7 @@ SCAN_INPUTS = flow/settings.tcl flow/scan_stitch.tcl $(FUNC_SDC)
 CTS_INPUTS = flow/settings.tcl flow/cts.tcl $(FUNC_SDC)
 GRT_INPUTS = flow/settings.tcl flow/corners.tcl flow/grt.tcl $(FUNC_SDC)
 ROUTE_INPUTS = flow/settings.tcl flow/route.tcl
+ECO_INPUTS = flow/settings.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC)
 FINAL_INPUTS = flow/settings.tcl flow/corners.tcl flow/final.tcl $(FUNC_SDC)
 GDS_INPUTS = flow/gds.py
 PLACE_INPUTS = flow/settings.tcl flow/place.tcl flow/layout_image.py $(FUNC_SDC) \
@@ -46,7 +47,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place scan cts grt route final gds views report-signoff check-floorplan check-columns
+.PHONY: synth floorplan pdn place scan cts grt route eco final gds views report-signoff check-floorplan check-columns
 
 synth:
 	$(call run_stage,synth,$(SYNTH_DIR),$(SYNTH_INPUTS),$(SYNTH_DIR)/ray_engine.v,\
@@ -83,8 +84,14 @@ route: grt
 	$(call run_stage,route,$(FLOW_DIR),$(FLOW_DIR)/grt.sha256 $(ROUTE_INPUTS),\
 		$(FLOW_DIR)/5_2_route.odb,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/route.tcl)
 
-final: route
-	$(call run_stage,final,$(FLOW_DIR),$(FLOW_DIR)/route.sha256 $(FINAL_INPUTS),\
+# Repair the last misses on extracted parasitics
+eco: route
+	$(call run_stage,eco,$(FLOW_DIR),$(FLOW_DIR)/route.sha256 $(ECO_INPUTS),\
+		$(FLOW_DIR)/5_3_eco.odb,( $(OPENROAD) -no_init -threads $(THREADS) -exit flow/extract.tcl \
+		&& $(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco.tcl ))
+
+final: eco
+	$(call run_stage,final,$(FLOW_DIR),$(FLOW_DIR)/eco.sha256 $(FINAL_INPUTS),\
 		$(FLOW_DIR)/6_final.odb,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/final.tcl)
 	@head -n 1 $(FLOW_DIR)/6_final.rpt
 
