@@ -99,6 +99,15 @@ blank until the design is routed.
      -
      -
      - 134,755 cells, 6,256 hold cells
+   * - cts-tick
+     - 9b63c44
+     - tick registered; clock tree, then global route with repair
+     - -6.2
+     - -0.05
+     - +4.8
+     - 0
+     -
+     - 134,955 cells after the tree, 6,802 hold cells
 
 The records:
 
@@ -109,6 +118,7 @@ The records:
 - :doc:`mutants-first`
 - :doc:`own-checks`
 - :doc:`cts-first`
+- :doc:`cts-tick`
 
 The pictures (``place*.png``) are drawn from the placed database by the
 picture step of ``flow/place.tcl`` with ``flow/layout_image.py``: each cell in
