@@ -4,7 +4,7 @@ THREADS ?= 4
 CONFIG := signoff/ray_engine.toml
 PYTHON ?= python3
 
-.PHONY: all check test-model test-sram-models four-state cases check-cases bench lint function mutants coverage early check-floorplan signoff clean
+.PHONY: all check test-model test-sram-models four-state scan-shift cases check-cases bench lint function mutants coverage early check-floorplan signoff clean
 
 all: check
 
@@ -31,6 +31,13 @@ four-state:
 	  $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 	vvp -n build/four_state/tb | tee build/four_state/run.log
 	grep -q "^1 passed, 0 failed" build/four_state/run.log
+
+# Shift every scan chain of the gate-level netlist
+scan-shift: NETLIST ?= build/flow/6_final.v
+scan-shift:
+	@test -f $(NETLIST) || { echo "scan-shift: no netlist at $(NETLIST), give one with NETLIST=..."; exit 1; }
+	mkdir -p build/scan_sim
+	$(PYTHON) tests/scan_shift.py --netlist $(NETLIST) --out build/scan_sim --threads $(THREADS)
 
 # Regenerate the bench cases
 cases:
@@ -67,9 +74,12 @@ coverage:
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early build/flow/4_place.odb --out build/signoff/early
 
-# Whole sign-off run
-signoff:
-	signoff run $(CONFIG) -j $(THREADS)
+# Whole sign-off run and the project's own checks on the final database
+signoff: gds views
+	CHECK_DB=build/flow/6_final.odb $(OPENROAD) -no_init -threads $(THREADS) -exit flow/check_columns.tcl
+	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/report_signoff.tcl
+	$(MAKE) scan-shift four-state
+	signoff run $(CONFIG) -j $(THREADS) --record
 
 clean:
 	rm -rf build/*

@@ -68,7 +68,7 @@ if {$misses} {
     progress "Changed [llength $changed] cells, dropped the wires of [dict size $nets] nets"
 
     # Route the changed nets and fill again
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    detailed_route \
         -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
     filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
     global_connect

@@ -6,6 +6,15 @@ read_db [setting FINAL_INPUT $flow_dir/5_3_eco.odb]
 set block [ord::get_db_block]
 source flow/corners.tcl
 
+# Rename the lockup latches' output nets
+# The stitch step gave each latch's output net the latch's own name, and Verilog
+# keeps nets and instances in one namespace, so the netlist would not read back.
+foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} continue
+    set net [$block findNet [$inst getName]]
+    if {$net ne "NULL"} { $net rename [$inst getName]_q }
+}
+
 # Write the database, DEF and netlist
 # They are written ahead of extraction, which drops the router's patches.
 write_db $flow_dir/6_final.odb

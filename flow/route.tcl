@@ -13,7 +13,7 @@ if {![grt::have_routes]} { error "5_1_grt.odb holds no global routes" }
 
 # Route in detail
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
     -output_drc $flow_dir/5_2_route_drc.rpt -drc_report_iter_step 10 \
     -droute_end_iter [setting ROUTE_ITERATIONS 64] -verbose 1
 set report [open $flow_dir/5_2_route_drc.rpt]
