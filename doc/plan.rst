@@ -195,22 +195,23 @@ Sizing
 adds one stage to each of the four vectoring pipelines and to the rotation
 pipeline. The first synthesis, at 12 iterations, gave 106,289 cells against
 the planned 50,000, so the parameter was set to its floor of 10, and the
-planned size is the measured one. The block now synthesizes to 116,680 cells
-(17,103 flip-flops, 116 clock gates), because the range and gain products are
+planned size is the measured one. The frozen RTL synthesizes to 116,632 cells
+(17,104 flip-flops, 116 clock gates), because the range and gain products are
 split into byte stages to meet the period.
 
-The outline follows from the synthesized area at 56% utilization:
+The outline follows from the frozen netlist's area at 56% utilization:
 
 ================================  ==========
 Item                              um2
 ================================  ==========
-Cells, every flop as a scan flop  16,245
-Tap cells                         177
-Macros                            8,298
-Sum                               24,720
-Core at 56%                       44,143
+Cells, every flop as a scan flop  16,243.1
+Tap cells                         176.9
+Macros                            8,297.6
+Sum                               24,717.6
+Core at 56%                       44,138.6
 ================================  ==========
 
-At 1.5 to 1 that is a core of 258.8 x 170.6 um (1.516 to 1 on the row and site
-grid), inside a die of 263.1 x 175.0 um with 2.16 um for the pins. The figures
-come from run place-n10 in ``runs/``.
+At 1.5 to 1 on the row and site grid that is a core of 258.552 x 170.640 um
+(1.515 to 1, 56.02% used), inside a die of 262.872 x 174.960 um with 2.16 um
+for the pins. The figures come from ``build/flow/2_floorplan.rpt`` of run
+cts-tick in ``runs/``.

@@ -1,16 +1,26 @@
-# Ray engine timing ECO on the routed database
+# Ray engine ECO on the routed database
 
 source flow/settings.tcl
 set_thread_count $threads
 read_db $flow_dir/5_2_route.odb
 set block [ord::get_db_block]
 source flow/corners.tcl
+source flow/port_buffers.tcl
+source flow/port_clocks.tcl
 
 # Read the extracted parasitics
 read_spef -corner slow $flow_dir/5_2_route.spef
 read_spef -corner fast $flow_dir/5_2_route.spef
 set timing_before [timing_summary]
 progress [format "Routed: $timing_format" {*}$timing_before]
+
+# Pass the database on when nothing misses
+set misses [expr {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0}]
+if {!$misses && [llength [unbuffered_ports]] == 0} {
+    write_db $flow_dir/5_3_eco.odb
+    progress "No misses and every port buffered, wrote $flow_dir/5_3_eco.odb unchanged"
+    exit
+}
 
 # Note each cell's master and place
 proc cell_states {} {
@@ -20,62 +30,91 @@ proc cell_states {} {
     }
     return $states
 }
+set states_before [cell_states]
+remove_fillers
 
-# Repair the last misses
-# Only cells that repair adds or changes move, so every other cell is locked
-# while the new ones are legalized.
-set misses [expr {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0}]
-if {$misses} {
-    set states_before [cell_states]
-    remove_fillers
-    global_route -start_incremental
-    repair_timing -setup -setup_margin 0 -repair_tns 100
-    unset_dont_use {HB*_ASAP7*}
-    repair_timing -hold -hold_margin 3 -max_buffer_percent 1
-    set_dont_use {HB*_ASAP7*}
-    set states_after [cell_states]
-    set changed {}
-    dict for {name state} $states_after {
-        if {![dict exists $states_before $name] || [dict get $states_before $name] ne $state} {
-            lappend changed $name
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {[$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    }
+# Buffer the ports
+set port_count [llength [unbuffered_ports]]
+set inserted [buffer_every_port BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
+set left [unbuffered_ports]
+progress "Buffered the ports: $port_count lacked a buffer, [llength $left] still do"
+if {[llength $left]} { error "ports without a buffer: [lmap bterm $left {$bterm getName}]" }
 
-    # Drop the wires of every net on a changed cell
-    set nets {}
-    foreach name $changed {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
-        }
-    }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -end_incremental
-    progress "Changed [llength $changed] cells, dropped the wires of [dict size $nets] nets"
+# Hang the port registers near the mean clock arrival
+set hung [hang_port_registers BUFx8_ASAP7_75t_L 15.0]
+puts [join $hung \n]
+progress "Gave [llength $hung] groups of port registers a clock buffer of their own"
 
-    # Route the changed nets and fill again
-    detailed_route \
-        -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
-    global_connect
-    check_placement -verbose
-} else {
-    progress "No misses at the routed database"
+# Repair setup and hold
+# The nets that the edits made carry no parasitics until the next extraction,
+# so both repairs keep a margin.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use {HB*_ASAP7*}
+repair_timing -hold -hold_margin 8 -max_buffer_percent 1
+set_dont_use {HB*_ASAP7*}
+progress [format "Repaired: $timing_format" {*}[timing_summary]]
+
+# Legalize the changed cells alone
+# Every other cell is locked, so only new and resized cells move.
+set states_after [cell_states]
+set changed {}
+dict for {name state} $states_after {
+    if {![dict exists $states_before $name] || [dict get $states_before $name] ne $state} {
+        lappend changed $name
+    }
 }
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Drop the wires of every net on a changed cell
+set nets {}
+foreach name $changed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+# Route the changed nets globally
+# The edits run outside an incremental global route, because repair inside one
+# stopped on port nets whose new buffers sit on the pins (GRT-0703). Each changed
+# cell is set down again in its own place once the incremental route is open,
+# which marks its nets for rerouting.
+global_route -start_incremental
+foreach name $changed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    $inst setLocation $x $y
+}
+global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
+set unguided 0
+dict for {name net} $nets {
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unguided }
+}
+progress "Changed [llength $changed] cells, dropped the wires of [dict size $nets] nets, $unguided left without a global route"
+if {$unguided} { error "$unguided changed nets have no global route" }
+
+# Route the changed nets and fill again
+detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+progress "Routed the changed nets"
 
 # Write the database
 write_db $flow_dir/5_3_eco.odb

@@ -15,9 +15,10 @@ FLOORPLAN_INPUTS = flow/settings.tcl flow/floorplan.tcl
 PDN_INPUTS = flow/settings.tcl flow/pdn.tcl
 SCAN_INPUTS = flow/settings.tcl flow/scan_stitch.tcl $(FUNC_SDC)
 CTS_INPUTS = flow/settings.tcl flow/cts.tcl $(FUNC_SDC)
-GRT_INPUTS = flow/settings.tcl flow/corners.tcl flow/grt.tcl $(FUNC_SDC)
+GRT_INPUTS = flow/settings.tcl flow/corners.tcl flow/grt.tcl flow/port_buffers.tcl flow/port_clocks.tcl $(FUNC_SDC)
 ROUTE_INPUTS = flow/settings.tcl flow/route.tcl
-ECO_INPUTS = flow/settings.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC)
+ECO_INPUTS = flow/settings.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/port_buffers.tcl \
+	flow/port_clocks.tcl $(FUNC_SDC)
 FINAL_INPUTS = flow/settings.tcl flow/corners.tcl flow/final.tcl $(FUNC_SDC)
 GDS_INPUTS = flow/gds.py
 PLACE_INPUTS = flow/settings.tcl flow/place.tcl flow/layout_image.py $(FUNC_SDC) \

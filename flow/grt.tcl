@@ -5,6 +5,23 @@ set_thread_count $threads
 read_db [setting GRT_INPUT $flow_dir/5_cts.odb]
 set block [ord::get_db_block]
 source flow/corners.tcl
+source flow/port_buffers.tcl
+source flow/port_clocks.tcl
+estimate_parasitics -placement
+
+# Buffer the ports
+set port_count [llength [unbuffered_ports]]
+buffer_every_port BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+set left [unbuffered_ports]
+progress "Buffered the ports: $port_count lacked a buffer, [llength $left] still do"
+if {[llength $left]} { error "ports without a buffer: [lmap bterm $left {$bterm getName}]" }
+
+# Hang the port registers near the mean clock arrival
+set hung [hang_port_registers BUFx8_ASAP7_75t_L 15.0]
+puts [join $hung \n]
+detailed_placement
+estimate_parasitics -placement
+progress [format "Hung [llength $hung] groups of port registers: $timing_format" {*}[timing_summary]]
 
 # Route globally
 # M2 and M3 carry most pin access in the dense logic, so they keep more of their

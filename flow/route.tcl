@@ -21,10 +21,14 @@ set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 progress "Routed in detail, $markers markers left"
 
+# Keep the routed database ahead of the fill
+write_db $flow_dir/5_2_route_unfilled.odb
+
 # Fill the rows
 # Plain fillers only, because decap cells placed after routing can break spacing
-# to the wires above them.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# to the wires above them. Each row takes the fillers of its cells' Vt flavour.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 progress "Filled the rows"

@@ -38,3 +38,8 @@ scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "reset pins are asynchronous and enter each domain through a two-flop synchronizer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from fabric_clk to core_clk hold the shifted bit for half a cycle"

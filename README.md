@@ -71,7 +71,10 @@ register-column check. Other targets:
 | `make bench` | all bench cases with the project's own Verilator build |
 | `make four-state` | the partial-links case in Icarus, failing on any unknown output |
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
-| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts` | one flow stage each, rerun only when its inputs' content changes |
-| `make signoff` | the whole sign-off run |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one flow stage each, rerun only when its inputs' content changes |
+| `make views` | the abstract LEF, netlists, SPEF and one Liberty view per corner, from the final database |
+| `make scan-shift` | shifts a pattern through every scan chain of `build/flow/6_final.v` (or `NETLIST=...`) in Verilator |
+| `make report-signoff` | utilization, SLVT share and clock arrival by domain of the final database |
+| `make signoff` | builds to GDS and the views, runs the column check, the figure report, the scan shift and four-state simulations, and then the whole sign-off run with `--record` |
 
 `build/` holds every result and is never committed.
