@@ -52,9 +52,25 @@ Physical views
 --------------
 
 The hand-off views are the GDS, the LEF abstract, the netlist, the SPEF, the
-SDC of each mode and Liberty timing views at the SS and FF corners. The flow
-now ends at placement, so only the SDC files exist so far. The pin sides below
-are already fixed by the floorplan script. Signal pins are on M4 (west and east) and M5
+SDC of each mode and Liberty timing views at the SS and FF corners. ``make gds
+views`` writes them from the final database:
+
+======================================  ================================================
+File                                    Contents
+======================================  ================================================
+``build/flow/6_final.gds``              layout, cells by reference, SRAMs as black boxes
+``build/flow/views/ray_engine.lef``     abstract with pins and obstructions
+``build/flow/views/ray_engine.v``       gate-level netlist without taps and fill
+``build/flow/views/ray_engine_pg.v``    the same with supplies, taps and fill
+``build/flow/views/ray_engine.spef``    extracted parasitics (the rules have one corner)
+``build/flow/views/ray_engine_ss.lib``  timing view at SS
+``build/flow/views/ray_engine_ff.lib``  timing view at FF
+``constraints/ray_engine_*.sdc``        constraints of the func and shift modes
+======================================  ================================================
+
+Every port has a buffer of its own next to its pin, and the registers on port
+paths are clocked near the mean register arrival from which the port budgets
+count. The pin sides below are fixed by the floorplan script. Signal pins are on M4 (west and east) and M5
 (south). The supply pins VDD and VSS are on M9, and M8 and M9 above the block
 carry only its power grid. Route over the block on M8 and M9 only with power.
 

@@ -16,9 +16,9 @@ progress [format "Routed: $timing_format" {*}$timing_before]
 
 # Pass the database on when nothing misses
 set misses [expr {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0}]
-if {!$misses && [llength [unbuffered_ports]] == 0} {
+if {![setting ECO_REPAIR 1] || (!$misses && [llength [unbuffered_ports]] == 0)} {
     write_db $flow_dir/5_3_eco.odb
-    progress "No misses and every port buffered, wrote $flow_dir/5_3_eco.odb unchanged"
+    progress "Wrote $flow_dir/5_3_eco.odb unchanged (misses $misses, ECO_REPAIR [setting ECO_REPAIR 1])"
     exit
 }
 

@@ -39,6 +39,30 @@ from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "reset pins are asynchronous and enter each domain through a two-flop synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.write_binary[3]", "u_fifo.read_gray", "u_fifo.read_binary[3]"]
+modes = ["func"]
+reason = "Gray-coded FIFO pointers through two-flop synchronizers; the top bit of each binary pointer equals its Gray top bit, so synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_resets.packet_request", "u_resets.u_packet.stage2"]
+modes = ["func"]
+reason = "the fabric reset's request to clear the decoder's packet position, held until its synchronized copy is seen back in the fabric domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_resets.u_core_pin.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset enters the fabric domain through a two-flop synchronizer to hold s_axis_tready low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].word"]
+modes = ["func"]
+reason = "FIFO words are read in the core domain only after the synchronized write pointer shows them written, and are not written again until the synchronized read pointer has passed them"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
