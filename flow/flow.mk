@@ -3,6 +3,7 @@
 THREADS ?= 4
 OPENROAD ?= openroad
 YOSYS ?= yosys
+PYTHON ?= python3
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 FUNC_SDC := constraints/ray_engine_func.sdc

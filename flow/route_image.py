@@ -18,8 +18,7 @@ def main():
     view.max_hier()
 
     # Show the signal metals alone
-    # The M8 and M9 straps would cover the whole block, and the cells' own layers
-    # are too fine to read at this scale.
+    # The M8 and M9 straps would cover the whole block at this scale.
     shown = {'M2', 'M3', 'M4', 'M5', 'M6', 'M7', 'BOUNDARY'}
     numbers = {'M2': 20, 'M3': 30, 'M4': 40, 'M5': 50, 'M6': 60, 'M7': 70, 'BOUNDARY': 100}
     wanted = {numbers[name] for name in shown}

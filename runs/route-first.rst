@@ -34,3 +34,53 @@ on their scan hops::
     [  9.9 min] After timing repair: setup WNS -10.5 TNS -70.8 (slow), hold WNS 4.5 TNS 0.0 (fast)
 
 Global route found no overflow, and repair added 518 cells.
+
+Detailed route and extraction
+-----------------------------
+
+``flow/route.tcl`` routed on M2 to M7 in 135 minutes at 8 threads (peak about
+40 GB). The markers fell from 26,645 after the first pass to 22 by the eighth
+and ended at 8 after 64 passes, all Metal Spacing on M3 between VSS and four
+port-buffer nets at x = 227.5 um, y = 95 to 101.5 um, beside the west edge of
+``u_tap_even_a``. The ECO stage ran with ``ECO_REPAIR=0`` and passed the
+database on unchanged, because its rerouting of the whole block would have
+taken about half an hour. Extracted timing (``build/flow/6_final.rpt``)::
+
+    Final timing: setup WNS 1.8 TNS 0.0 (slow), hold WNS -2.4 TNS -9.9 (fast)
+
+=====================================  ==============  ==============
+Figure (``flow/report_signoff.tcl``)   Slow            Fast
+=====================================  ==============  ==============
+core_clk register arrival              356 to 525 ps   208 to 327 ps
+core_clk mean register arrival         434.6 ps        256.8 ps
+fabric_clk register arrival            227 to 256 ps   124 to 141 ps
+=====================================  ==============  ==============
+
+Utilization is 60.0% of the 258.552 x 170.640 um core (129,604 cells, 6,067
+taps, 9 macros), and SLVT cells are 0.76% of the count. ``make scan-shift``
+on ``build/flow/6_final.v`` passed all eight chains, and the register-column
+check found every column register on its site.
+
+Sign-off
+--------
+
+One whole ``signoff run signoff/ray_engine.toml -j 6 --record`` ran on the
+routed GDS in both modes. These passed: lock, size, design, bench, coverage,
+structure, crossings, equiv, placement, grid, macros, lvs, parasitics,
+corners, exceptions. The failures, each also in ``signoff/pending``:
+
+- gatesim and rtl: the bench fails on the synthesized netlist from the first
+  tap set, and the rtl check finds 315 registers whose next state differs from
+  the RTL, all in the angle path of the vectoring CORDICs. The final netlist
+  equals the synthesized one (equiv passes), so synthesis is the step that
+  differs. The cause is not yet found. The constant function ``atan_step``,
+  called inside the generate loop, is the first suspect.
+- power and ir: the workload fails on the final netlist for the same reason.
+- slack: hold -2.4 ps at FF in func (12 scan hops), and -280 ps in shift from
+  ``scan_in[3]`` to its first flop, because the flow repairs hold in func only.
+- electrical: 6 D pins of ``u_leg_tx.u_horizontal.entry_x`` at 644 ps of slew
+  (limit 320 ps).
+- clocks: 12 clock pins at 67.8 ps of slew at TT (limit 60 ps).
+- constrained: ``scan_out[*]`` have no output delay in the func SDC.
+- sdc: the shift-mode output budgets, a limit that misstates the
+  specification (pending since the first placement).

@@ -108,6 +108,15 @@ blank until the design is routed.
      - 0
      -
      - 134,955 cells after the tree, 6,802 hold cells
+   * - route-first
+     - f9d5b8b
+     - port buffers and port clocks, global and detailed route, extraction
+     - +1.8
+     - 0
+     - -2.4
+     - 0
+     - 8
+     - 135,680 cells, 60.0% of 258.552 x 170.640 um
 
 The records:
 
@@ -119,9 +128,11 @@ The records:
 - :doc:`own-checks`
 - :doc:`cts-first`
 - :doc:`cts-tick`
+- :doc:`route-first`
 
 The pictures (``place*.png``) are drawn from the placed database by the
 picture step of ``flow/place.tcl`` with ``flow/layout_image.py``: each cell in
 the colour of its unit and the macros in dark grey. ``place.png`` is from run
-place-n10, ``place_units_n10.png`` from place-units, ``place_columns_n12.png``
+place-n10, ``route.png`` is drawn from the GDS of run route-first by
+``flow/route_image.py``, ``place_units_n10.png`` from place-units, ``place_columns_n12.png``
 from place-columns and ``place_baseline_n12.png`` from place-baseline.

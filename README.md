@@ -19,34 +19,38 @@ colour of its unit.
 
 ## Targets and results
 
-The block is not signed off. Each figure names the commit and run that gave
-it; the records are in [runs/](runs/runs.rst).
+Each figure names the commit and run that gave it. The records are in
+[runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed, ideal clocks | 904.2 ps, WNS within about -45 ps | WNS +12.3 ps, TNS 0 | place-n10, 3a155e5 |
-| Hold at FF, placed | reported | -22.2 ps at SRAM inputs, not repaired | place-n10, 3a155e5 |
-| Throughput (`update_cycles`) | at most 1,152 | 1,093 (tick pin registered) | bench, tick-register |
-| Cells | about 50,000 | 116,680 (synthesized, N = 10) | synth-bytes, 3a155e5 |
+| Core clock at SS, routed and extracted | 904.2 ps | WNS +1.8 ps, TNS 0 | route-first, f9d5b8b |
+| Hold at FF, routed and extracted | met | -2.4 ps on 12 scan hops (TNS -9.9 ps) | route-first, f9d5b8b |
+| Throughput (`update_cycles`) | at most 1,152 | 1,093 (tick pin registered) | bench, 1dea981 |
+| Cells | about 50,000 | 116,632 synthesized, 135,680 placed with taps (N = 10) | cts-tick, route-first |
 | `CORDIC_ITERATIONS` | 10 to 14 | 10 (106,289 cells at 12) | synth-first |
-| SLVT share | at most 35% | 0.1% | place-n10, 3a155e5 |
-| Utilization, outline | 56% at 1.5:1 | 56.0%, core 258.8 x 170.6 um | place-n10, 3a155e5 |
-| Bench coverage | 90% | 99.7% lines, 99.5% branches | coverage, 3a155e5 |
-| Mutants | 85% and 70% | bars passed, 4 survivors | mutants-first, 3cc6122 |
-| After scan stitch and clock tree (first pass) | setup and hold met | setup -146.8 ps, hold -1.6 ps, 6,256 hold cells | cts-first, 299c609 |
-| Routing, IR drop, DRC, LVS | sign-off | not run yet | |
+| SLVT share | at most 35% | 0.76% of cells | route-first |
+| Utilization, outline | 56% at 1.5:1 | 56.02% at the floorplan, 60.0% after the tree and repair; core 258.552 x 170.640 um, die 262.872 x 174.960 um | cts-tick, route-first |
+| Bench coverage | 90% | 99.7% lines, 99.5% branches | coverage, 1dea981 |
+| Mutants | 85% and 70% | bars passed, 4 survivors | mutants, 1dea981 |
+| Scan | every flop in 8 chains | 17,104 flops in 8 chains of 2,138; shift simulation passes | route-first |
+| Gate-level function | bench passes | fails: the synthesized netlist differs from the RTL in the CORDIC angle path | route-first |
+| Routing, LVS | sign-off | routed on M2 to M7 with 8 router markers left; LVS passes | route-first |
 
 ## Status
 
-Done: the interface specification, the reference model, the full RTL, the
-testbench and its generated cases (all eleven runs pass), the four-state
-Icarus run, coverage, the mutant bars, the constraints for both modes,
-synthesis, the floorplan, the power grid, the register columns and placement
-with timing met at the slow corner. A first scan stitch and clock tree exist
-as make stages (`make cts`) but miss setup on the tick-to-clock-gate paths.
-Open: closing the clock-tree stage, routing, GDS, the hand-off views and the
-whole sign-off run. The open items with their
-figures are listed in `signoff/pending`.
+The block went through every stage to GDS in run route-first, and one whole
+`signoff run` was made on it (record in [runs/route-first.rst](runs/route-first.rst)).
+Its verdict is not SIGNOFF PASS, and the block is not signed off. Every failing
+check is listed with its figure in `signoff/pending`. The most serious is a
+synthesis defect: the synthesized netlist differs from the RTL in the angle
+path of the vectoring CORDICs, so the bench fails on the gate-level netlists.
+The RTL is not frozen until that is resolved.
+
+![Routed ray engine](runs/route.png)
+
+The routed picture is drawn from `build/flow/6_final.gds` by
+`flow/route_image.py` with the platform's layer colours.
 
 ## Using the repository
 
