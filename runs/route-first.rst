@@ -84,3 +84,12 @@ corners, exceptions. The failures, each also in ``signoff/pending``:
 - constrained: ``scan_out[*]`` have no output delay in the func SDC.
 - sdc: the shift-mode output budgets, a limit that misstates the
   specification (pending since the first placement).
+- routing: the 8 router markers on M3 beside ``u_tap_even_a``.
+- drc: M8.S.1 (5,642 markers) and V8.S.1-2 (5,752) in the power grid's M8
+  straps and M8 to M9 via arrays, on 98 of the die's 486 windows.
+
+The verdict was SIGNOFF FAIL. Several checks that passed in full were marked
+failed only because the pending list still held their rows from before
+routing (structure, crossings, equiv, placement, grid, macros, lvs, antenna,
+parasitics, corners, record); those rows are now removed. The run took about
+36 minutes and wrote ``runs/signoff.csv`` with ``--record``.
