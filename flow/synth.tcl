@@ -59,6 +59,17 @@ read_slang --top $top --keep-hierarchy --ignore-assertions {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $top
 
+# Name every register bit after the RTL signal bit it holds
+# Registers are split into single-bit flops and named now, ahead of any optimization.
+# Named at the end, a register that optimization had narrowed (the vectoring
+# CORDICs' angle registers, whose low bits are constant in the first iterations) gave
+# its remaining bits the indices of the narrowed cell, and a bit that also drives an
+# array (angle[i + 1]) could take that array's name: 315 registers then had no RTL
+# partner or a wrong one (run route-first).
+yosys proc
+simplemap {t:$dff} {t:$dffe} {t:$sdff} {t:$sdffe} {t:$sdffce} {t:$adff} {t:$dffsr} {t:$aldff}
+yosys rename -wire {t:$_*DFF*}
+
 # Elaborate, keeping the datapath units as modules
 # Each unit is mapped by ABC with its own delay target below, so it must stay a
 # module until then. Everything else is flattened into the top now.
@@ -68,7 +79,11 @@ foreach unit $units {
 }
 # Booth encoding took a fifth to a quarter of the cells off the multiply stages, and
 # they were no slower.
-synth -top $top -flatten -hieropt -booth -run :fine
+# No -hieropt: with it, the sign extension of re_leg's 34-bit inputs into the
+# horizontal CORDIC's 37-bit ports (37'(in_x)) came out wrong in bits 34 to 36, and the
+# netlist's angle path differed from the RTL (build/exp/eq.tcl proves re_leg alone
+# equivalent to the RTL without it and unequal, in those six bits, with it).
+synth -top $top -flatten -booth -run :fine
 
 # Refuse latches
 select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr t:\$_DLATCH_* t:\$_DLATCHSR_*
@@ -76,11 +91,12 @@ select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr t:\$_DLATCH_* t:\$_DLATC
 # Map to gates without the generic ABC pass
 # Adders keep the Brent-Kung carry tree of the stock techmap. Kogge-Stone made the
 # CORDIC stages a third larger for speed that they do not need.
-synth -top $top -hieropt -run fine:check -noabc
+synth -top $top -run fine:check -noabc
 chformal -remove
 delete t:\$print
 
-# Name registers after the signals they drive
+# Name the remaining cells after the signals they drive
+# Registers keep the names given above, since rename -wire leaves named cells alone.
 yosys rename -wire
 opt -purge
 
