@@ -47,6 +47,11 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 360 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
+# Scan outputs
+# Only the tester samples scan_out, in the shift mode; here nothing receives it. Each chain ends on a core_clk flop (the scan stitch stops otherwise), so the pins get a zero budget on core_clk, which times them over the whole period and keeps them constrained.
+set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
 # Reset pins
 # The pins get a zero arrival on their own clock only so that their bounded paths count as constrained.
 set_input_delay {*}$core 0 [get_ports core_rst_n]

@@ -145,8 +145,12 @@ Every flip-flop becomes an SDFH scan flop after synthesis. ASAP7's DFFHQx4 has
 no scan twin, so synthesis maps to the DFFHQN family only. Eight chains of
 equal length are stitched by location after placement, with a lockup latch
 where a chain passes from one clock tree to the other, and no chain ends on a
-synchronizer's first stage. In the ``shift`` mode both clock ports run at
-100 MHz with ``scan_en`` high.
+synchronizer's first stage, and every chain ends on a ``core_clk`` flop. In
+the ``shift`` mode both clock ports run at 100 MHz with ``scan_en`` high, and
+each ``scan_in`` pin is timed against the mean arrival of both clocks. The flow
+repairs timing in the ``func`` mode, where ``scan_in`` is held by case analysis,
+so the clock-tree stage repairs the hold of the ``scan_in`` paths once more in a
+session of the ``shift`` mode (``flow/shift_hold.tcl``).
 
 Floorplan
 ---------
@@ -185,7 +189,9 @@ Power
 
 The standard-cell rails are on M1 and M2. Vertical M9 straps cross every rail
 and reach it through via stacks at each crossing, because M8 runs parallel to
-the rails and cannot. Horizontal M8 straps tie the M9 straps into a mesh, and a
+the rails and cannot. Horizontal M8 straps, each centred midway between a rail
+of its net and the next rail of the other, tie the M9 straps into a mesh and
+stay 75 nm from the M8 pads of the rails' via stacks on either side, and a
 macro grid reaches the SRAMs' M4 power pins. The block's supply pins are on M9.
 
 Sizing
@@ -195,8 +201,8 @@ Sizing
 adds one stage to each of the four vectoring pipelines and to the rotation
 pipeline. The first synthesis, at 12 iterations, gave 106,289 cells against
 the planned 50,000, so the parameter was set to its floor of 10, and the
-planned size is the measured one. The frozen RTL synthesizes to 116,632 cells
-(17,104 flip-flops, 116 clock gates), because the range and gain products are
+planned size is the measured one. The frozen RTL synthesizes to 117,614 cells
+(17,132 flip-flops, 116 clock gates), because the range and gain products are
 split into byte stages to meet the period.
 
 The outline follows from the frozen netlist's area at 56% utilization:
@@ -204,14 +210,15 @@ The outline follows from the frozen netlist's area at 56% utilization:
 ================================  ==========
 Item                              um2
 ================================  ==========
-Cells, every flop as a scan flop  16,243.1
-Tap cells                         176.9
+Cells, every flop as a scan flop  16,332.7
+Tap cells                         175.9
 Macros                            8,297.6
-Sum                               24,717.6
-Core at 56%                       44,138.6
+Sum                               24,806.2
+Core at 56%                       44,296.8
 ================================  ==========
 
-At 1.5 to 1 on the row and site grid that is a core of 258.552 x 170.640 um
-(1.515 to 1, 56.02% used), inside a die of 262.872 x 174.960 um with 2.16 um
-for the pins. The figures come from ``build/flow/2_floorplan.rpt`` of run
-cts-tick in ``runs/``.
+At 1.5 to 1 on the row and site grid (the height a multiple of 2.16 um, the
+width of 0.216 um) that is a core of 256.392 x 172.800 um (1.484 to 1, 55.99%
+used), inside a die of 260.712 x 177.120 um with 2.16 um for the pins. The
+figures come from ``build/flow/2_floorplan.rpt`` of run route-second in
+``runs/``.

@@ -22,8 +22,9 @@ foreach master $macro_masters {
 }
 
 # Read the constraints on the built tree
+# A session of one other mode names its file in mode_sdc.
 set ::clock_tree_built 1
-read_sdc $func_sdc
+if {[info exists mode_sdc]} { read_sdc $mode_sdc } else { read_sdc $func_sdc }
 set_propagated_clock [all_clocks]
 
 # Set wire parasitics and layers

@@ -72,8 +72,12 @@ foreach inst [$block getInsts] {
 set tree_buffers [list BUFx12f_ASAP7_75t_$flop_flavour BUFx8_ASAP7_75t_$flop_flavour]
 # Dummy loads are left out, because with two corners read the tree builder picks
 # one from the fast library, finds no master for it and stops (CTS-0118).
+# Leaf clusters are held to 35 um across. Clustered by the buffers' load limit, a
+# leaf of 12 velocity registers in u_endpoints spread far enough that its routed wire
+# gave 67.8 ps of slew at TT, against 60 ps (run route-first).
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$flop_flavour -buf_list $tree_buffers \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 35 \
+    -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 progress "Built the clock tree"
@@ -308,4 +312,18 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
 puts "Hold at the fast corner"
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1
 sta::redirect_file_end
+
+# Count the clock pins over 60 ps of slew at the slow corner
+# Sign-off holds clock pins to 60 ps at TT, which the flow does not load. The slow
+# corner reads about a tenth higher (74.1 ps at SS for 67.8 ps at TT on the worst
+# pin of run route-first), so the count is an upper bound.
+source flow/clock_slew.tcl
+lassign [clock_pin_slew 60.0] clock_pins clock_over clock_worst
+set channel [open $report a]
+puts $channel ""
+puts $channel [format "Clock pins over 60 ps of slew at the slow corner: %d of %d, worst %.1f ps" \
+    $clock_over $clock_pins $clock_worst]
+close $channel
+progress [format "Clock pins over 60 ps of slew (slow): %d of %d, worst %.1f ps" \
+    $clock_over $clock_pins $clock_worst]
 progress "Wrote $flow_dir/5_cts.odb and $report"

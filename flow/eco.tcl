@@ -14,6 +14,13 @@ read_spef -corner fast $flow_dir/5_2_route.spef
 set timing_before [timing_summary]
 progress [format "Routed: $timing_format" {*}$timing_before]
 
+# Report clock pin slew on the extracted wires
+# Estimated wires read lower than extracted ones; sign-off's limit is 60 ps at TT.
+source flow/clock_slew.tcl
+lassign [clock_pin_slew 60.0] clock_pins clock_over clock_worst
+progress [format "Clock pins over 60 ps of slew (slow, extracted): %d of %d, worst %.1f ps" \
+    $clock_over $clock_pins $clock_worst]
+
 # Pass the database on when nothing misses
 set misses [expr {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0}]
 if {![setting ECO_REPAIR 1] || (!$misses && [llength [unbuffered_ports]] == 0)} {

@@ -6,13 +6,14 @@ read_db [setting FINAL_INPUT $flow_dir/5_3_eco.odb]
 set block [ord::get_db_block]
 source flow/corners.tcl
 
-# Rename the lockup latches' output nets
-# The stitch step gave each latch's output net the latch's own name, and Verilog
-# keeps nets and instances in one namespace, so the netlist would not read back.
+# Check the lockup latches' output nets
+# Verilog keeps nets and instances in one namespace, so a net named like its latch
+# would make a netlist that does not read back. The stitch step names them with _q.
 foreach inst [$block getInsts] {
     if {![string match scan_lockup_* [$inst getName]]} continue
-    set net [$block findNet [$inst getName]]
-    if {$net ne "NULL"} { $net rename [$inst getName]_q }
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        error "net [$inst getName] shares its name with the lockup latch"
+    }
 }
 
 # Write the database, DEF and netlist

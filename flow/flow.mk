@@ -7,6 +7,7 @@ PYTHON ?= python3
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 FUNC_SDC := constraints/ray_engine_func.sdc
+SHIFT_SDC := constraints/ray_engine_shift.sdc
 
 export THREADS
 
@@ -15,10 +16,11 @@ SYNTH_INPUTS = flow/synth.tcl $(sort $(wildcard rtl/*.sv))
 FLOORPLAN_INPUTS = flow/settings.tcl flow/floorplan.tcl
 PDN_INPUTS = flow/settings.tcl flow/pdn.tcl
 SCAN_INPUTS = flow/settings.tcl flow/scan_stitch.tcl $(FUNC_SDC)
-CTS_INPUTS = flow/settings.tcl flow/cts.tcl $(FUNC_SDC)
+CTS_INPUTS = flow/settings.tcl flow/cts.tcl flow/clock_slew.tcl $(FUNC_SDC) flow/corners.tcl flow/shift_hold.tcl \
+	flow/shift_hold.sdc $(SHIFT_SDC)
 GRT_INPUTS = flow/settings.tcl flow/corners.tcl flow/grt.tcl flow/port_buffers.tcl flow/port_clocks.tcl $(FUNC_SDC)
 ROUTE_INPUTS = flow/settings.tcl flow/route.tcl
-ECO_INPUTS = flow/settings.tcl flow/corners.tcl flow/extract.tcl flow/eco.tcl flow/port_buffers.tcl \
+ECO_INPUTS = flow/settings.tcl flow/corners.tcl flow/clock_slew.tcl flow/extract.tcl flow/eco.tcl flow/port_buffers.tcl \
 	flow/port_clocks.tcl $(FUNC_SDC)
 FINAL_INPUTS = flow/settings.tcl flow/corners.tcl flow/final.tcl $(FUNC_SDC)
 GDS_INPUTS = flow/gds.py
@@ -75,7 +77,8 @@ scan: place
 
 cts: scan
 	$(call run_stage,cts,$(FLOW_DIR),$(FLOW_DIR)/scan.sha256 $(CTS_INPUTS),\
-		$(FLOW_DIR)/5_cts.odb,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/cts.tcl)
+		$(FLOW_DIR)/5_cts.odb,( $(OPENROAD) -no_init -threads $(THREADS) -exit flow/cts.tcl \
+		&& $(OPENROAD) -no_init -threads $(THREADS) -exit flow/shift_hold.tcl ))
 
 grt: cts
 	$(call run_stage,grt,$(FLOW_DIR),$(FLOW_DIR)/cts.sha256 $(GRT_INPUTS),\

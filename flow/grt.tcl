@@ -47,10 +47,14 @@ progress [format "After design repair: $timing_format" {*}[timing_summary]]
 # Repair setup and hold on routed parasitics
 # HB delay cells are freed for hold repair only, because the platform's *xp* pattern
 # bars them and plain buffers cost about twice as many cells.
+# Extraction after detailed routing read hold 7 ps below this stage's estimate on
+# scan hops (+4.5 ps here, -2.4 ps extracted in run route-first), so hold keeps a
+# margin of 10 ps. Setup read 12 ps better once extracted (-10.5 ps here, +1.8 ps),
+# so it keeps none.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 50
 unset_dont_use {HB*_ASAP7*}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 set_dont_use {HB*_ASAP7*}
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

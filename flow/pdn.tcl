@@ -34,11 +34,16 @@ set rail_pitch 0.54
 # Build the core grid
 # M8 straps are narrow and sit midway between two rails. A wider strap would cover
 # rails of the other net and block every via stack to them.
+# The offset names the strap's centre line: 0.135 um is half the 0.27 um between a
+# rail and the next one of the other net. A strap centred 0.095 um from its rail
+# stood 35 nm from the M8 pads of the rail's own via stacks (the deck wants 40 nm,
+# M8.S.1) and its V8 cuts too near theirs (57 nm, V8.S.1-2); centred midway both
+# are 75 nm clear of the pads on either side.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
-    -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset [expr {0.135 - $m8_width / 2}]
+    -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset 0.135
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
     -spacing [expr {$m9_pitch / 2 - $m9_width}] -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}

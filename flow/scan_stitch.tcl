@@ -214,7 +214,10 @@ foreach chain [lsort -integer [dict keys $chains]] {
         if {$previous ne "" && [lindex $previous 3] ne $domain} {
             set launch [lindex $previous 0]
             set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$crossings]
-            set latch_net [odb::dbNet_create $block scan_lockup_${chain}_$crossings]
+            # The output net takes the latch's name with _q, since Verilog keeps nets and
+            # instances in one namespace and a netlist with both under one name would not
+            # read back.
+            set latch_net [odb::dbNet_create $block scan_lockup_${chain}_${crossings}_q]
             [$latch findITerm D] connect $previous_net
             [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
             [$latch findITerm Q] connect $latch_net
@@ -232,6 +235,12 @@ foreach chain [lsort -integer [dict keys $chains]] {
             $output connect $previous_net
         }
         set previous $entry
+    }
+
+    # End every chain on a core_clk flop
+    # The func constraints give scan_out a budget on core_clk alone.
+    if {[lindex $previous 3] ne "core_clk"} {
+        error "chain $chain ends on [lindex $previous 0], clocked by [lindex $previous 3], not core_clk"
     }
 
     # Drive the scan output from the last flop
