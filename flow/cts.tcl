@@ -72,12 +72,12 @@ foreach inst [$block getInsts] {
 set tree_buffers [list BUFx12f_ASAP7_75t_$flop_flavour BUFx8_ASAP7_75t_$flop_flavour]
 # Dummy loads are left out, because with two corners read the tree builder picks
 # one from the fast library, finds no master for it and stops (CTS-0118).
-# Leaf clusters are held to 35 um across. Clustered by the buffers' load limit, a
-# leaf of 12 velocity registers in u_endpoints spread far enough that its routed wire
-# gave 67.8 ps of slew at TT, against 60 ps (run route-first).
+# Leaves are clustered by the buffers' load limit, the builder's default. Clusters
+# held to 20 sinks and 35 um left some sinks on upper tree nets, and 72 clock pins
+# over 60 ps at the slow corner (worst 226 ps) against 31 (worst 74 ps) with the
+# default (run route-second).
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$flop_flavour -buf_list $tree_buffers \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 35 \
-    -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 progress "Built the clock tree"

@@ -7,7 +7,20 @@ set block [ord::get_db_block]
 source flow/corners.tcl
 source flow/port_buffers.tcl
 source flow/port_clocks.tcl
+source flow/clock_slew.tcl
+source flow/clock_leaves.tcl
 estimate_parasitics -placement
+
+# Shorten the clock leaves with far sinks
+# 58 ps at the slow corner leaves room for the routed wire under sign-off's 60 ps
+# at TT.
+lassign [clock_pin_slew 58.0] clock_pins clock_over clock_worst
+progress [format "Clock pins over 58 ps of slew (slow): %d of %d, worst %.1f ps" $clock_over $clock_pins $clock_worst]
+set split [split_slow_clock_leaves 58.0 BUFx8_ASAP7_75t_L]
+puts [join $split \n]
+estimate_parasitics -placement
+lassign [clock_pin_slew 58.0] clock_pins clock_over clock_worst
+progress [format "Split [llength $split] leaf nets: %d clock pins over 58 ps (slow), worst %.1f ps" $clock_over $clock_worst]
 
 # Buffer the ports
 set port_count [llength [unbuffered_ports]]
