@@ -18,7 +18,7 @@ PDN_INPUTS = flow/settings.tcl flow/pdn.tcl
 SCAN_INPUTS = flow/settings.tcl flow/scan_stitch.tcl $(FUNC_SDC)
 CTS_INPUTS = flow/settings.tcl flow/cts.tcl flow/clock_slew.tcl $(FUNC_SDC) flow/corners.tcl flow/shift_hold.tcl \
 	flow/shift_hold.sdc $(SHIFT_SDC)
-GRT_INPUTS = flow/settings.tcl flow/corners.tcl flow/grt.tcl flow/clock_slew.tcl flow/clock_leaves.tcl flow/port_buffers.tcl flow/port_clocks.tcl $(FUNC_SDC)
+GRT_INPUTS = flow/settings.tcl flow/corners.tcl flow/grt.tcl flow/clock_slew.tcl flow/port_buffers.tcl flow/port_clocks.tcl $(FUNC_SDC)
 ROUTE_INPUTS = flow/settings.tcl flow/route.tcl
 ECO_INPUTS = flow/settings.tcl flow/corners.tcl flow/clock_slew.tcl flow/extract.tcl flow/eco.tcl flow/port_buffers.tcl \
 	flow/port_clocks.tcl $(FUNC_SDC)

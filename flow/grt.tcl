@@ -8,19 +8,17 @@ source flow/corners.tcl
 source flow/port_buffers.tcl
 source flow/port_clocks.tcl
 source flow/clock_slew.tcl
-source flow/clock_leaves.tcl
 estimate_parasitics -placement
 
-# Shorten the clock leaves with far sinks
-# 58 ps at the slow corner leaves room for the routed wire under sign-off's 60 ps
-# at TT.
+# Count the clock pins over 58 ps of slew at the slow corner
+# Sign-off allows 60 ps at TT, about 0.92 of the slow corner's figure. Registers
+# placed far from the rest of their clock gate's group end on leaf nets up to 120 um
+# from their buffer. Moving them to a leaf buffer of their own at this point cleared
+# every pin on the estimate, but the first repair inside the incremental global
+# route then stopped on an edge usage below zero (GRT-0229, usage=65535), and the
+# count is only reported (run route-second).
 lassign [clock_pin_slew 58.0] clock_pins clock_over clock_worst
 progress [format "Clock pins over 58 ps of slew (slow): %d of %d, worst %.1f ps" $clock_over $clock_pins $clock_worst]
-set split [split_slow_clock_leaves 58.0 BUFx8_ASAP7_75t_L]
-puts [join $split \n]
-estimate_parasitics -placement
-lassign [clock_pin_slew 58.0] clock_pins clock_over clock_worst
-progress [format "Split [llength $split] leaf nets: %d clock pins over 58 ps (slow), worst %.1f ps" $clock_over $clock_worst]
 
 # Buffer the ports
 set port_count [llength [unbuffered_ports]]
@@ -48,23 +46,20 @@ estimate_parasitics -global_routing
 set timing_routed [timing_summary]
 progress [format "Routed globally: $timing_format" {*}$timing_routed]
 
-# Repair slews and loads on routed parasitics
+# Repair slews, loads, setup and hold on routed parasitics
+# All repairs share one incremental global route. A second incremental route in
+# the session stopped on an edge usage below zero (GRT-0229, usage=65535) in run
+# route-second.
 set cells_before [llength [$block getInsts]]
-repair_design
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
-estimate_parasitics -global_routing
+repair_design
 progress [format "After design repair: $timing_format" {*}[timing_summary]]
-
-# Repair setup and hold on routed parasitics
 # HB delay cells are freed for hold repair only, because the platform's *xp* pattern
 # bars them and plain buffers cost about twice as many cells.
 # Extraction after detailed routing read hold 7 ps below this stage's estimate on
 # scan hops (+4.5 ps here, -2.4 ps extracted in run route-first), so hold keeps a
 # margin of 10 ps. Setup read 12 ps better once extracted (-10.5 ps here, +1.8 ps),
 # so it keeps none.
-global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 50
 unset_dont_use {HB*_ASAP7*}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
