@@ -19,7 +19,14 @@ bench drain-rate check         output read enable without ``beat_taken``   ``BEN
 ``flow/check_columns.tcl``     one column register moved by 2 um           ``1 moved over 1.0 um, 0 missing``, exit 1
 ``make check-cases``           a committed case that differs from its      ``diff -r`` lists the file and exits 1
                                generator
+lockup net check in            the clock-tree database of run route-first  ``net scan_lockup_1_0 shares its name with
+``flow/final.tcl``             (lockup nets named like their latches)      the lockup latch``, exit 1
 =============================  ==========================================  =============================================
 
 The floorplan check ran on a small development netlist with the real ports
 and macros. The other checks ran on the full design.
+
+Guards in the flow scripts that have not yet been seen to fail: the check in
+``flow/scan_stitch.tcl`` that every chain ends on a ``core_clk`` flop, the
+check in ``flow/shift_hold.tcl`` that some path from the ``scan_in`` pins is
+timed, and the check in ``flow/clock_slew.tcl`` that clock pins were found.

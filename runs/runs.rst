@@ -117,6 +117,15 @@ blank until the design is routed.
      - 0
      - 8
      - 135,680 cells, 60.0% of 258.552 x 170.640 um
+   * - route-second
+     - 02edf0a
+     - synthesis to GDS: names, no hieropt, shift hold, M8 straps
+     - -40.2
+     - -1.44
+     - -0.4
+     - 0
+     - 0 router markers
+     - 117,614 synthesized cells; extracted, ECO not applied
 
 The records:
 
@@ -129,6 +138,8 @@ The records:
 - :doc:`cts-first`
 - :doc:`cts-tick`
 - :doc:`route-first`
+- :doc:`synth-names`
+- :doc:`route-second`
 
 The pictures (``place*.png``) are drawn from the placed database by the
 picture step of ``flow/place.tcl`` with ``flow/layout_image.py``: each cell in

@@ -24,32 +24,39 @@ Each figure names the commit and run that gave it. The records are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | 904.2 ps | WNS +1.8 ps, TNS 0 | route-first, f9d5b8b |
-| Hold at FF, routed and extracted | met | -2.4 ps on 12 scan hops (TNS -9.9 ps) | route-first, f9d5b8b |
+| Core clock at SS, routed and extracted | 904.2 ps | WNS -40.2 ps, TNS -1,439.4 ps (miss; the ECO repair to +8.0 ps could not be rerouted) | route-second |
+| Hold at FF, routed and extracted | met | -0.4 ps (TNS -0.4 ps) | route-second |
 | Throughput (`update_cycles`) | at most 1,152 | 1,093 (tick pin registered) | bench, 1dea981 |
-| Cells | about 50,000 | 116,632 synthesized, 135,680 placed with taps (N = 10) | cts-tick, route-first |
+| Cells | about 50,000 | 117,614 synthesized, not yet counted in the final report placed with taps (N = 10) | route-second |
 | `CORDIC_ITERATIONS` | 10 to 14 | 10 (106,289 cells at 12) | synth-first |
-| SLVT share | at most 35% | 0.76% of cells | route-first |
-| Utilization, outline | 56% at 1.5:1 | 56.02% at the floorplan, 60.0% after the tree and repair; core 258.552 x 170.640 um, die 262.872 x 174.960 um | cts-tick, route-first |
+| SLVT share | at most 35% | 0.1% after the tree (not yet counted on the final database) of cells | route-second |
+| Utilization, outline | 56% at 1.5:1 | 55.99% at the floorplan, not yet counted on the final database after the tree and repair; core 256.392 x 172.800 um, die 260.712 x 177.120 um | route-second |
 | Bench coverage | 90% | 99.7% lines, 99.5% branches | coverage, 1dea981 |
 | Mutants | 85% and 70% | bars passed, 4 survivors | mutants, 1dea981 |
-| Scan | every flop in 8 chains | 17,104 flops in 8 chains of 2,138; shift simulation passes | route-first |
-| Gate-level function | bench passes | fails: the synthesized netlist differs from the RTL in the CORDIC angle path | route-first |
-| Routing, LVS | sign-off | routed on M2 to M7 with 8 router markers left; LVS passes | route-first |
+| Scan | every flop in 8 chains | 17,132 flops in 8 chains of 2,141 or 2,142; scan_in hold repaired in the shift mode (-330.1 to +94.9 ps on the estimate); the shift simulation was not yet run on this netlist | route-second |
+| Gate-level function | bench passes | passes on the synthesized netlist (signoff run --only gatesim, all eleven cases); not yet run on the final netlist | route-second |
+| Routing, DRC, LVS | sign-off | routed on M2 to M7 with 0 router markers; DRC and LVS not yet run on this GDS | route-second |
+| Clock pin slew | 60 ps at TT | not met: 55 clock pins over 60 ps at the slow corner on the extracted wires, worst 146.7 ps | route-second |
 
 ## Status
 
-The block went through every stage to GDS in run route-first, and one whole
-`signoff run` was made on it (record in [runs/route-first.rst](runs/route-first.rst)).
-Its verdict is not SIGNOFF PASS, and the block is not signed off. Every failing
-check is listed with its figure in `signoff/pending`. The most serious is a
-synthesis defect: the synthesized netlist differs from the RTL in the angle
-path of the vectoring CORDICs, so the bench fails on the gate-level netlists.
-The RTL is not frozen until that is resolved.
+Run route-second rebuilt the block from synthesis to GDS and the hand-off
+views with the fixes that run route-first called for (record in
+[runs/route-second.rst](runs/route-second.rst)). No whole `signoff run` has
+been made on it yet, so the last sign-off verdict is still that of run
+route-first (SIGNOFF FAIL, [runs/route-first.rst](runs/route-first.rst)), and
+the block is not signed off. The synthesis defect that broke the gate-level
+bench is found and fixed in the flow (record in
+[runs/synth-names.rst](runs/synth-names.rst)); the RTL did not change. The RTL
+is not declared frozen until the `rtl` and `gatesim` checks pass on a final
+netlist. Known misses of route-second, from the flow's own reports: setup at
+the slow corner (-40.2 ps on FIFO-word-to-decoder crossing paths, whose ECO
+repair could not be rerouted) and clock pin slew. Every failing check of the
+last whole run is listed in `signoff/pending`.
 
 ![Routed ray engine](runs/route.png)
 
-The routed picture is drawn from `build/flow/6_final.gds` by
+The routed picture, of run route-first, is drawn from `build/flow/6_final.gds` by
 `flow/route_image.py` with the platform's layer colours.
 
 ## Using the repository
