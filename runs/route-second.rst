@@ -124,3 +124,51 @@ because the global-route database came from the scratch run.
 Not yet done on this run: the whole ``signoff run``, the scan shift
 simulation, the register-column check on the final database and
 ``flow/report_signoff.tcl``.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/ray_engine.toml -j 8 --record`` on the route-second
+final database and GDS (files of commit 3183fb8; 1,446 s)::
+
+    SIGNOFF FAIL ray_engine (not signed off): 16 passed; failed: gatesim,
+    crossings, routing, power, ir, drc, sdc, constrained; open: rtl, slack,
+    clocks, electrical
+
+Six of the failures are pending rows of run route-first under which nothing
+fails any more ("nothing fails under the pending row ...: remove the row"):
+gatesim (the bench passes on the synthesized and the final netlist), power
+(106.4 mW), ir, drc (the centred M8 straps cleared M8.S.1 and V8.S.1-2 on the
+98 windows drawn), routing and constrained. Those rows are removed. What
+fails in this run:
+
+- crossings: ``u_fifo.u_read_sync.stage1[3]`` was the last ``fabric_clk``
+  flop of chain 0 and fed ``scan_lockup_0_0`` beside ``stage2[3]``. The
+  stitch kept first stages off the chain end only.
+- rtl: 294 of 17,461 registers differ, all ``stage_angle`` bits of the four
+  vectoring CORDICs, fed by 32 angle bits whose next state is a constant
+  (bit 13 of stage 0, bit 2 of stage 1, bit 0 of stages 2 to 7), which
+  synthesis replaced by constants while the RTL's copies start free in the
+  comparison. Listing them under ``[[retimed]]`` was tried
+  (``signoff run --only rtl``): the check stops with "nothing behind
+  [[retimed]] changed in the random cycles", since random inputs start no
+  ray. The entry is not kept.
+- slack: setup -55.7 ps at SS (``m_axis_tready`` to
+  ``u_output.m_axis_tdata[36]``, 125 endpoints, TNS -3.04 ns); the path runs
+  through ``hold10786`` (HB4xp67, 136 ps), which global-route hold repair put
+  after ``_125153_`` where the port path to the output registers and a
+  hold-critical branch share it. Hold -3.3 ps at SS on five scan hops.
+- electrical: 64 pins at 0.70 ns of slew (SS) against 320 ps. They are the
+  loads of the single TIELO cell (67 pins) and TIEHI cell (257 pins) of
+  synthesis; ``repair_design`` leaves tie nets alone.
+- clocks: 27 clock pins over 60 ps at TT (worst 135.8 ps), and port skew at 3
+  of 226 port registers: the scan chain ends, which the zero ``scan_out``
+  budget in func made port registers.
+- sdc: the zero ``scan_out`` output delay in func is given by no
+  ``[[timing.port]]``.
+
+A variant of the func constraints with ``set_false_path -to scan_out[*]``
+beside the zero output delay was run with ``--only
+constrained,sdc,clocks,exceptions`` on the same database: constrained,
+exceptions and the func output-delay item pass, and port skew passes; only the
+clock-pin slew and the shift-mode limit row fail.

@@ -1,14 +1,15 @@
 name,figure,value
 ray_engine,bench_update_cycles,1093
-ray_engine,cell_area_um2,17998.5
-ray_engine,core_area_um2,44119.3
-ray_engine,die_area_um2,45992.1
+ray_engine,cell_area_um2,18185.1
+ray_engine,core_area_um2,44304.5
+ray_engine,die_area_um2,46177.3
 ray_engine,excepted_endpoints,1026
 ray_engine,exceptions,36
-ray_engine,hold_slack_ns,-0.2804
+ray_engine,hold_slack_ns,-0.003305
 ray_engine,max_delays_ns,13.4042
 ray_engine,period_ns,0.9042
-ray_engine,setup_slack_ns,0.00177
-ray_engine,synth_cells,116623
-ray_engine,timed_endpoints,68977
-ray_engine,wire_length_um,785374
+ray_engine,power_mw,106.354
+ray_engine,setup_slack_ns,-0.055716
+ray_engine,synth_cells,117605
+ray_engine,timed_endpoints,69106
+ray_engine,wire_length_um,779822
