@@ -207,6 +207,27 @@ dict for {macro tap} $chosen {
 if {$moved} { estimate_parasitics -placement }
 progress "Hung [dict size $macro_clocks] macros on the register tree ($moved moved in the second pass)"
 
+# Shorten the clock leaves with far sinks
+# The builder clusters leaves by the buffers' load limit, and registers placed far
+# from the rest of their gate's group end on leaf nets up to 120 um from their
+# buffer: 64 clock pins over 60 ps at the slow corner, the worst 142 ps, in run
+# route-second, where sign-off allows 60 ps at TT. Each such leaf's slow pins move
+# to a buffer of their own at their centre. The split is made here, before repair,
+# so that repair sees the new delays and global routing starts from a database
+# that has it: made inside the global-route session it was followed by an edge
+# usage below zero in the incremental route (GRT-0229). 55 ps at the slow corner
+# leaves room for the routed wire.
+source flow/clock_slew.tcl
+source flow/clock_leaves.tcl
+lassign [clock_pin_slew 55.0] clock_pins clock_over clock_worst
+progress [format "Clock pins over 55 ps of slew (slow): %d of %d, worst %.1f ps" $clock_over $clock_pins $clock_worst]
+set split [split_slow_clock_leaves 55.0 [lindex $tree_buffers 1]]
+puts [join $split \n]
+detailed_placement
+estimate_parasitics -placement
+lassign [clock_pin_slew 55.0] clock_pins clock_over clock_worst
+progress [format "Split [llength $split] leaf nets: %d clock pins over 55 ps (slow), worst %.1f ps" $clock_over $clock_worst]
+
 # Reread the constraints on the built tree
 # The port budgets count from the mean register arrival, which the tree has moved.
 read_sdc $func_sdc
@@ -317,7 +338,6 @@ sta::redirect_file_end
 # Sign-off holds clock pins to 60 ps at TT, which the flow does not load. The slow
 # corner reads about a tenth higher (74.1 ps at SS for 67.8 ps at TT on the worst
 # pin of run route-first), so the count is an upper bound.
-source flow/clock_slew.tcl
 lassign [clock_pin_slew 60.0] clock_pins clock_over clock_worst
 set channel [open $report a]
 puts $channel ""

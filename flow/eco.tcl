@@ -40,21 +40,25 @@ proc cell_states {} {
 set states_before [cell_states]
 remove_fillers
 
-# Buffer the ports
-set port_count [llength [unbuffered_ports]]
-set inserted [buffer_every_port BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
+# Check the ports' buffers
+# The global route stage buffers every port. A buffer added here would sit outside
+# the incremental route below, since repair inside one stopped on port nets whose
+# new buffers sit on the pins (GRT-0703), so a missing one stops the stage.
 set left [unbuffered_ports]
-progress "Buffered the ports: $port_count lacked a buffer, [llength $left] still do"
+progress "Ports without a buffer: [llength $left]"
 if {[llength $left]} { error "ports without a buffer: [lmap bterm $left {$bterm getName}]" }
 
-# Hang the port registers near the mean clock arrival
+# Repair setup and hold inside one incremental global route
+# The route opens before the first edit, so that every net the repair creates or
+# reconnects is marked for it. Run route-second opened it after the edits and set
+# each changed cell down again to mark its nets: 265 of the 560 changed nets, the
+# ones the hold buffers made, were then left without a global route.
+# The nets that the edits make carry no parasitics until the next extraction, so
+# both repairs keep a margin.
+global_route -start_incremental
 set hung [hang_port_registers BUFx8_ASAP7_75t_L 15.0]
 puts [join $hung \n]
 progress "Gave [llength $hung] groups of port registers a clock buffer of their own"
-
-# Repair setup and hold
-# The nets that the edits made carry no parasitics until the next extraction,
-# so both repairs keep a margin.
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use {HB*_ASAP7*}
 repair_timing -hold -hold_margin 8 -max_buffer_percent 1
@@ -80,7 +84,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Drop the wires of every net on a changed cell
+# Drop the wires of every net on a changed cell and route them globally
 set nets {}
 foreach name $changed {
     set inst [$block findInst $name]
@@ -93,19 +97,6 @@ foreach name $changed {
 dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-
-# Route the changed nets globally
-# The edits run outside an incremental global route, because repair inside one
-# stopped on port nets whose new buffers sit on the pins (GRT-0703). Each changed
-# cell is set down again in its own place once the incremental route is open,
-# which marks its nets for rerouting.
-global_route -start_incremental
-foreach name $changed {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    lassign [$inst getLocation] x y
-    $inst setLocation $x $y
 }
 global_route -end_incremental -congestion_report_file $flow_dir/5_3_eco_congestion.rpt
 set unguided 0

@@ -11,12 +11,11 @@ source flow/clock_slew.tcl
 estimate_parasitics -placement
 
 # Count the clock pins over 58 ps of slew at the slow corner
-# Sign-off allows 60 ps at TT, about 0.92 of the slow corner's figure. Registers
-# placed far from the rest of their clock gate's group end on leaf nets up to 120 um
-# from their buffer. Moving them to a leaf buffer of their own at this point cleared
-# every pin on the estimate, but the first repair inside the incremental global
-# route then stopped on an edge usage below zero (GRT-0229, usage=65535), and the
-# count is only reported (run route-second).
+# Sign-off allows 60 ps at TT, about 0.92 of the slow corner's figure. The tree
+# stage gives far sinks a leaf buffer of their own; made in this session instead,
+# the split was followed by an edge usage below zero in the first repair inside
+# the incremental global route (GRT-0229, usage=65535, run route-second), so here
+# the count is only reported.
 lassign [clock_pin_slew 58.0] clock_pins clock_over clock_worst
 progress [format "Clock pins over 58 ps of slew (slow): %d of %d, worst %.1f ps" $clock_over $clock_pins $clock_worst]
 
@@ -26,6 +25,18 @@ buffer_every_port BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set left [unbuffered_ports]
 progress "Buffered the ports: $port_count lacked a buffer, [llength $left] still do"
 if {[llength $left]} { error "ports without a buffer: [lmap bterm $left {$bterm getName}]" }
+
+# Give each constant load a tie cell of its own
+# Synthesis maps each constant to a single tie cell, and in run route-second one
+# TIELO drove 67 loads and one TIEHI 257 across the die: sign-off read 0.70 ns of
+# slew at 64 of them against 320 ps, and repair_design leaves tie nets alone.
+set cells_before_ties [llength [$block getInsts]]
+foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    set lib_port [lindex [get_lib_pins */$port] 0]
+    if {$lib_port eq ""} { error "no library pin $port" }
+    repair_tie_fanout -separation 0.5 $lib_port
+}
+progress "Split the tie cells: [expr {[llength [$block getInsts]] - $cells_before_ties}] cells added"
 
 # Hang the port registers near the mean clock arrival
 set hung [hang_port_registers BUFx8_ASAP7_75t_L 15.0]

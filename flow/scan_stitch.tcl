@@ -143,18 +143,28 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set core [lsearch -all -inline -index 3 -not $order fabric_clk]
     set order [concat $fabric $core]
 
-    # Keep a synchronizer's first stage off the chain end
-    set last [expr {[llength $order] - 1}]
-    if {[is_first_stage [lindex $order $last 0]]} {
-        for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+    # Keep a synchronizer's first stage off the chain end and off the lockup latch
+    # The flop before the latch and the chain's last flop feed a latch or a port
+    # beside their functional load, which a first stage must not: in run
+    # route-second u_fifo.u_read_sync.stage1[3] fed scan_lockup_0_0 and sign-off's
+    # crossing check failed on it. Such a flop trades places with the nearest
+    # earlier flop of its domain that is no first stage.
+    set ends [list [expr {[llength $order] - 1}]]
+    if {[llength $fabric] && [llength $core]} { lappend ends [expr {[llength $fabric] - 1}] }
+    foreach end $ends {
+        if {![is_first_stage [lindex $order $end 0]]} continue
+        set swapped 0
+        for {set i [expr {$end - 1}]} {$i >= 0} {incr i -1} {
             set candidate [lindex $order $i]
-            if {[lindex $candidate 3] eq [lindex $order $last 3]
+            if {[lindex $candidate 3] eq [lindex $order $end 3]
                 && ![is_first_stage [lindex $candidate 0]]} {
-                set order [lreplace $order $i $i [lindex $order $last]]
-                set order [lreplace $order $last $last $candidate]
+                set order [lreplace $order $i $i [lindex $order $end]]
+                set order [lreplace $order $end $end $candidate]
+                set swapped 1
                 break
             }
         }
+        if {!$swapped} { error "chain $chain: no flop to trade with [[lindex $order $end 0] getName]" }
     }
     dict set chains $chain $order
 }
