@@ -48,9 +48,14 @@ set_output_delay {*}$core -max 360 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # Scan outputs
-# Only the tester samples scan_out, in the shift mode; here nothing receives it. Each chain ends on a core_clk flop (the scan stitch stops otherwise), so the pins get a zero budget on core_clk, which times them over the whole period and keeps them constrained.
-set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Only the tester samples scan_out, in the shift mode, whose constraints give
+# the pins their budget. Each chain ends on a core_clk flop (the scan stitch
+# stops otherwise), so the pins get a zero output delay on core_clk, which keeps
+# them constrained for check_setup.
+set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
+# Nothing receives scan_out in this mode, and the limits give it no budget
+# here: its paths are false, so the chain ends are no port registers.
+set_false_path -to [get_ports {scan_out[*]}]
 
 # Reset pins
 # The pins get a zero arrival on their own clock only so that their bounded paths count as constrained.

@@ -47,6 +47,10 @@ Scan
 The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` on the south edge.
 Hold ``scan_en`` low in functional operation and the functional inputs low
 during shift. Both clock pins run at 100 MHz in the shift mode.
+``scan_out`` is timed in the ``shift`` mode only. In the ``func`` constraints
+it carries a zero output delay, so that it counts as constrained, and a false
+path: in functional operation ``scan_en`` is low and nothing at the top may
+sample ``scan_out``, whose value is then the last flop of each chain.
 
 Physical views
 --------------

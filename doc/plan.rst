@@ -145,12 +145,17 @@ Every flip-flop becomes an SDFH scan flop after synthesis. ASAP7's DFFHQx4 has
 no scan twin, so synthesis maps to the DFFHQN family only. Eight chains of
 equal length are stitched by location after placement, with a lockup latch
 where a chain passes from one clock tree to the other, and no chain ends on a
-synchronizer's first stage, and every chain ends on a ``core_clk`` flop. In
+synchronizer's first stage or feeds a lockup latch from one, and every chain ends on a ``core_clk`` flop. In
 the ``shift`` mode both clock ports run at 100 MHz with ``scan_en`` high, and
 each ``scan_in`` pin is timed against the mean arrival of both clocks. The flow
 repairs timing in the ``func`` mode, where ``scan_in`` is held by case analysis,
 so the clock-tree stage repairs the hold of the ``scan_in`` paths once more in a
 session of the ``shift`` mode (``flow/shift_hold.tcl``).
+The ``func`` constraints give ``scan_out`` a zero output delay and a false
+path: only the tester samples it, in the ``shift`` mode, and the limits give it
+a budget in that mode only. With the zero delay alone, sign-off counted the
+chain ends as port registers and the delay as a budget that no limit gives
+(run route-second).
 
 Floorplan
 ---------
