@@ -19,8 +19,13 @@ bench drain-rate check         output read enable without ``beat_taken``   ``BEN
 ``flow/check_columns.tcl``     one column register moved by 2 um           ``1 moved over 1.0 um, 0 missing``, exit 1
 ``make check-cases``           a committed case that differs from its      ``diff -r`` lists the file and exits 1
                                generator
-lockup net check in            the clock-tree database of run route-first  ``net scan_lockup_1_0 shares its name with
-``flow/final.tcl``             (lockup nets named like their latches)      the lockup latch``, exit 1
+lockup net check in            the clock-tree database of run route-first  ``net scan_lockup_1_0 shares its name with the lockup latch``,
+``flow/final.tcl``             (lockup nets named like their latches)      exit 1
+``clock_pin_slew`` in          the route-second floorplan database with    ``clock_pin_slew: no clock pin found``
+``flow/clock_slew.tcl``        its 17,257 clocked cells deleted
+ECO global-route check in      run route-second's routed database, with    ``265 changed nets have no global route``,
+``flow/eco.tcl``               the repair made before the incremental      exit 1
+                               route opened
 =============================  ==========================================  =============================================
 
 The floorplan check ran on a small development netlist with the real ports
