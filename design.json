@@ -48,7 +48,8 @@
       "+test=extremes",
       "+test=partial_links",
       "+test=run_control",
-      "+test=packet_errors"
+      "+test=packet_errors",
+      "+test=unloaded_link"
     ]
   },
   "spec": "doc/interface.rst",

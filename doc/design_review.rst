@@ -68,7 +68,8 @@ by ``make function`` (``signoff run --only bench``).
      - medium
      - A loaded bit per link gates its reads and tap writes. A gated group
        with reset state has the reset in its enable.
-     - ``partial_links``, and the generic no-unknown check of the bench
+     - ``partial_links``, ``unloaded_link`` (a link left unloaded after a
+       core reset), and the generic no-unknown check of the bench
    * - R9
      - A tick at 1,024 cycles is accepted while the last 32 rays are still in
        the pipeline.

@@ -947,9 +947,46 @@ def case_packet_errors():
     return bench
 
 
+def case_unloaded_link():
+    bench = Bench('unloaded_link', 1212)
+    scene = standard_scene(bench.rng)
+    scene.records[3] = scene.records[2]
+    scene.place_clusters(3, (-200.0, 60.0, 10.0), (300.0, 200.0, 10.0))
+    scene.reference[3] = los_reference(scene.records[3], 12)
+    bench.wait(200)
+
+    bench.note('load all four links and run one set')
+    bench.load(scene)
+    bench.tick_at(bench.time + 10, 'accepted')
+    first = bench.model.updates[-1]
+    bench.drain()
+
+    # Links 2 and 3 share one geometry, so rays of link 3 that ran on its old
+    # endpoints with any center of link 2 would land inside the 64 taps.
+    bench.note('core reset, reload and give records to links 0 to 2 only')
+    bench.core_reset(1250)
+    bench.load(scene, links=range(3))
+    bench.tick_at(bench.time + 10, 'accepted')
+    second = bench.model.updates[-1]
+
+    bench.note('link 3 takes a record, its clusters advance once')
+    bench.send(record_packet(3, scene.moved_record(3, 1)))
+    bench.tick_at(bench.last_tick + UPDATE, 'accepted')
+    third = bench.model.updates[-1]
+    bench.drain()
+    bench.end()
+
+    # Check that link 3 reaches the taps whenever it is loaded
+    assert any(v for part in first.taps[3] for v in part)
+    assert second.holdover == [False, False, False, True], second.holdover
+    assert not any(v for part in second.taps[3] for v in part)
+    assert any(v for part in third.taps[3] for v in part)
+    return bench
+
+
 CASES = (case_workload, case_backpressure, case_config_running, case_tick_sweep, case_core_reset,
          case_fabric_reset, case_both_resets, case_extremes, case_partial_links, case_run_control,
-         case_packet_errors)
+         case_packet_errors, case_unloaded_link)
 
 
 OUT_DIR = os.path.join(ROOT, 'tests', 'cases')
