@@ -340,8 +340,9 @@ Endpoints
 Each link has active TX and RX endpoints (48-bit positions with a 16-bit
 fraction, 32-bit velocities) and a loaded bit. At an accepted tick, a link with
 a staged record takes it (position ``record x 2^16``, velocity as recorded) and
-becomes loaded. A loaded link without one advances each active position by its
-velocity, sign-extended to 48 bits, and its beats carry the hold-over flag. A
+becomes loaded. The beats of a link without one carry the hold-over flag, and
+if the link is loaded, each active position advances by its velocity,
+sign-extended to 48 bits. A
 core reset clears the loaded bits and the staged records. The rays of a link
 that is not loaded read no macro and add nothing, and its clusters are not
 advanced.
