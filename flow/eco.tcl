@@ -21,9 +21,26 @@ lassign [clock_pin_slew 60.0] clock_pins clock_over clock_worst
 progress [format "Clock pins over 60 ps of slew (slow, extracted): %d of %d, worst %.1f ps" \
     $clock_over $clock_pins $clock_worst]
 
+# Read the signal nets of the router's markers
+# The detailed route can end with a few spacing markers between a signal net and
+# the supply (4 on M3 beside VSS in run route-third). Those nets are routed again
+# below.
+set marked {}
+set channel [open $flow_dir/5_2_route_drc.rpt]
+foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach source [regexp -all -inline {net:\S+} $line] {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net eq "NULL"} { error "marker net [string range $source 4 end] not found" }
+        if {[$net getSigType] ni {POWER GROUND}} { dict set marked [$net getName] $net }
+    }
+}
+close $channel
+progress "Signal nets in the router's markers: [dict size $marked]"
+
 # Pass the database on when nothing misses
 set misses [expr {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0}]
-if {![setting ECO_REPAIR 1] || (!$misses && [llength [unbuffered_ports]] == 0)} {
+if {![setting ECO_REPAIR 1] || (!$misses && [dict size $marked] == 0 && [llength [unbuffered_ports]] == 0)} {
     write_db $flow_dir/5_3_eco.odb
     progress "Wrote $flow_dir/5_3_eco.odb unchanged (misses $misses, ECO_REPAIR [setting ECO_REPAIR 1])"
     exit
@@ -55,10 +72,10 @@ if {[llength $left]} { error "ports without a buffer: [lmap bterm $left {$bterm 
 # ones the hold buffers made, were then left without a global route.
 # The nets that the edits make carry no parasitics until the next extraction, so
 # both repairs keep a margin.
+# The port registers keep the clock buffers that the global-route stage gave them.
+# Hanging them again here stopped the stage in run route-third, because the
+# procedure numbers its buffers from port_clock_1, which that stage had used.
 global_route -start_incremental
-set hung [hang_port_registers BUFx8_ASAP7_75t_L 15.0]
-puts [join $hung \n]
-progress "Gave [llength $hung] groups of port registers a clock buffer of their own"
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use {HB*_ASAP7*}
 repair_timing -hold -hold_margin 8 -max_buffer_percent 1
@@ -84,8 +101,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Drop the wires of every net on a changed cell and route them globally
-set nets {}
+# Drop the wires of every net on a changed cell or a marker and route them globally
+set nets $marked
 foreach name $changed {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
@@ -103,7 +120,7 @@ set unguided 0
 dict for {name net} $nets {
     if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unguided }
 }
-progress "Changed [llength $changed] cells, dropped the wires of [dict size $nets] nets, $unguided left without a global route"
+progress "Changed [llength $changed] cells, dropped the wires of [dict size $nets] nets ([dict size $marked] for markers), $unguided left without a global route"
 if {$unguided} { error "$unguided changed nets have no global route" }
 
 # Route the changed nets and fill again
@@ -112,7 +129,10 @@ filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L
     FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-progress "Routed the changed nets"
+set channel [open $flow_dir/5_3_eco_drc.rpt]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+progress "Routed the changed nets, $markers markers left"
 
 # Write the database
 write_db $flow_dir/5_3_eco.odb
