@@ -206,24 +206,26 @@ Sizing
 adds one stage to each of the four vectoring pipelines and to the rotation
 pipeline. The first synthesis, at 12 iterations, gave 106,289 cells against
 the planned 50,000, so the parameter was set to its floor of 10, and the
-planned size is the measured one. The frozen RTL synthesizes to 117,614 cells
-(17,132 flip-flops, 116 clock gates), because the range and gain products are
-split into byte stages to meet the period.
+planned size is the measured one. The frozen RTL (commit 0631d6d, run
+rtl-known-bits in ``runs/``) synthesizes to 117,799 cells (17,138 flip-flops, 116 clock
+gates), because the range and gain products are split into byte stages to
+meet the period.
 
 The outline follows from the frozen netlist's area at 56% utilization:
 
 ================================  ==========
 Item                              um2
 ================================  ==========
-Cells, every flop as a scan flop  16,332.7
+Cells, every flop as a scan flop  16,325.6
 Tap cells                         175.9
 Macros                            8,297.6
-Sum                               24,806.2
-Core at 56%                       44,296.8
+Sum                               24,799.1
+Core at 56%                       44,284.1
 ================================  ==========
 
 At 1.5 to 1 on the row and site grid (the height a multiple of 2.16 um, the
-width of 0.216 um) that is a core of 256.392 x 172.800 um (1.484 to 1, 55.99%
-used), inside a die of 260.712 x 177.120 um with 2.16 um for the pins. The
-figures come from ``build/flow/2_floorplan.rpt`` of run route-second in
-``runs/``.
+width of 0.216 um) that is a core of 256.176 x 172.800 um (1.482 to 1, 56.02%
+used), inside a die of 260.496 x 177.120 um with 2.16 um for the pins. The
+figures come from ``build/flow/2_floorplan.rpt`` of ``make floorplan`` on the
+frozen RTL (run rtl-known-bits in ``runs/``). Runs route-second and
+route-third, from the RTL before it, had a core of 256.392 x 172.800 um.

@@ -126,6 +126,15 @@ blank until the design is routed.
      - 0
      - 0 router markers
      - 117,614 synthesized cells; extracted, ECO not applied
+   * - rtl-known-bits
+     - 0631d6d
+     - synthesis and floorplan of the frozen RTL
+     -
+     -
+     -
+     -
+     -
+     - 117,799 synthesized cells; 56.02% of 256.176 x 172.800 um
 
 The records:
 
@@ -140,6 +149,7 @@ The records:
 - :doc:`route-first`
 - :doc:`synth-names`
 - :doc:`route-second`
+- :doc:`rtl-known-bits`
 
 The pictures (``place*.png``) are drawn from the placed database by the
 picture step of ``flow/place.tcl`` with ``flow/layout_image.py``: each cell in
