@@ -126,6 +126,15 @@ blank until the design is routed.
      - 0
      - 0 router markers
      - 117,614 synthesized cells; extracted, ECO not applied
+   * - route-third
+     - e199dbe
+     - scan stitch to GDS, leaf split, tie cells; whole sign-off run, ECO route stopped
+     - -31.2 (sign-off)
+     - -0.90
+     - -0.4
+     - 0
+     - 4 router markers
+     - 137,957 cells, 60.20% of 256.392 x 172.800 um
    * - rtl-known-bits
      - 0631d6d
      - synthesis and floorplan of the frozen RTL
@@ -149,11 +158,12 @@ The records:
 - :doc:`route-first`
 - :doc:`synth-names`
 - :doc:`route-second`
+- :doc:`route-third`
 - :doc:`rtl-known-bits`
 
 The pictures (``place*.png``) are drawn from the placed database by the
 picture step of ``flow/place.tcl`` with ``flow/layout_image.py``: each cell in
 the colour of its unit and the macros in dark grey. ``place.png`` is from run
-place-n10, ``route.png`` is drawn from the GDS of run route-first by
+place-n10, ``route.png`` is drawn from the GDS of run route-third by
 ``flow/route_image.py``, ``place_units_n10.png`` from place-units, ``place_columns_n12.png``
 from place-columns and ``place_baseline_n12.png`` from place-baseline.

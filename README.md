@@ -24,39 +24,39 @@ Each figure names the commit and run that gave it. The records are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | 904.2 ps | WNS -40.2 ps, TNS -1,439.4 ps (miss; the ECO repair to +8.0 ps could not be rerouted) | route-second |
-| Hold at FF, routed and extracted | met | -0.4 ps (TNS -0.4 ps) | route-second |
-| Throughput (`update_cycles`) | at most 1,152 | 1,093 (tick pin registered) | bench, 1dea981 |
-| Cells | about 50,000 | 117,614 synthesized, not yet counted in the final report placed with taps (N = 10) | route-second |
+| Core clock at SS, routed and extracted | 904.2 ps | WNS -31.2 ps on 56 endpoints, TNS -0.90 ns (miss; the ECO repair to +6.3 ps was not routed) | route-third |
+| Hold at FF, routed and extracted | met | -0.4 ps on 2 endpoints | route-third |
+| Throughput (`update_cycles`) | at most 1,152 | 1,093 | bench, 0631d6d |
+| Cells | about 50,000 | 117,799 synthesized from the frozen RTL (N = 10); 137,957 standard cells with taps in the final database of route-third | rtl-known-bits, route-third |
 | `CORDIC_ITERATIONS` | 10 to 14 | 10 (106,289 cells at 12) | synth-first |
-| SLVT share | at most 35% | 0.1% after the tree (not yet counted on the final database) of cells | route-second |
-| Utilization, outline | 56% at 1.5:1 | 55.99% at the floorplan, not yet counted on the final database after the tree and repair; core 256.392 x 172.800 um, die 260.712 x 177.120 um | route-second |
-| Bench coverage | 90% | 99.7% lines, 99.5% branches | coverage, 1dea981 |
-| Mutants | 85% and 70% | bars passed, 4 survivors | mutants, 1dea981 |
-| Scan | every flop in 8 chains | 17,132 flops in 8 chains of 2,141 or 2,142; scan_in hold repaired in the shift mode (-330.1 to +94.9 ps on the estimate); the shift simulation was not yet run on this netlist | route-second |
-| Gate-level function | bench passes | passes on the synthesized netlist (signoff run --only gatesim, all eleven cases); not yet run on the final netlist | route-second |
-| Routing, DRC, LVS | sign-off | routed on M2 to M7 with 0 router markers; DRC and LVS not yet run on this GDS | route-second |
-| Clock pin slew | 60 ps at TT | not met: 55 clock pins over 60 ps at the slow corner on the extracted wires, worst 146.7 ps | route-second |
+| SLVT share | at most 35% | 0.31% of cells, 0.25% of cell area | route-third |
+| Utilization, outline | 56% at 1.5:1 | frozen netlist: 56.02% of a 256.176 x 172.800 um core in a 260.496 x 177.120 um die; 60.20% in route-third's final database after the tree and repair | rtl-known-bits, route-third |
+| Bench coverage | 90% | 99.7% lines, 99.5% branches (coverage check passes in route-third) | coverage, 1dea981 |
+| Mutants | 85% and 70% | bars passed | route-third, 0631d6d |
+| Scan | every flop in 8 chains | 17,132 flops in 8 chains of 2,141 or 2,142; `make scan-shift` passes all 8 chains on the final netlist | route-third |
+| Gate-level function | bench passes | 24 of 24 items on the synthesized and final netlists; 24 of 24 on the frozen RTL's synthesized netlist | route-third, rtl-known-bits |
+| Routing, DRC, LVS | sign-off | routed on M2 to M7; DRC and LVS pass; the routing check finds 4 M3 spacing markers beside `u_pat_rx` | route-third |
+| Clock pin slew | 60 ps at TT | met (clocks check passes) | route-third |
 
 ## Status
 
-Run route-second rebuilt the block from synthesis to GDS and the hand-off
-views with the fixes that run route-first called for (record in
-[runs/route-second.rst](runs/route-second.rst)). No whole `signoff run` has
-been made on it yet, so the last sign-off verdict is still that of run
-route-first (SIGNOFF FAIL, [runs/route-first.rst](runs/route-first.rst)), and
-the block is not signed off. The synthesis defect that broke the gate-level
-bench is found and fixed in the flow (record in
-[runs/synth-names.rst](runs/synth-names.rst)); the RTL did not change. The RTL
-is not declared frozen until the `rtl` and `gatesim` checks pass on a final
-netlist. Known misses of route-second, from the flow's own reports: setup at
-the slow corner (-40.2 ps on FIFO-word-to-decoder crossing paths, whose ECO
-repair could not be rerouted) and clock pin slew. Every failing check of the
-last whole run is listed in `signoff/pending`.
+The RTL is frozen at commit 0631d6d (record
+[runs/rtl-known-bits.rst](runs/rtl-known-bits.rst)). Its last change
+registers only the vectoring CORDICs' angle bits that can change, which the
+`rtl` check called for. On the synthesized netlist of that commit the `rtl`
+and `gatesim` checks pass, and no layout of it has been made yet.
+
+Run route-third is the last layout, built from the RTL before the freeze
+(record [runs/route-third.rst](runs/route-third.rst)). Its whole `signoff run`
+gives SIGNOFF FAIL, and the block is not signed off. What fails is listed in
+`signoff/pending`: setup and hold at the corners (the ECO's detailed route
+was stopped before it ended, so its repair is not in the layout), the `rtl` check on the pre-freeze netlist,
+four routing markers and the shift-mode output budgets, which the locked limits give
+for the func mode only.
 
 ![Routed ray engine](runs/route.png)
 
-The routed picture, of run route-first, is drawn from `build/flow/6_final.gds` by
+The routed picture, of run route-third, is drawn from `build/flow/6_final.gds` by
 `flow/route_image.py` with the platform's layer colours.
 
 ## Using the repository
