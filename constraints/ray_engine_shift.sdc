@@ -28,16 +28,20 @@ set_timing_derate -late -cell_delay 1.10 $macros
 # Port budgets count from the mean clock arrival
 source /opt/signoff/sdc.tcl
 
-# Functional ports
-# The tester holds the functional inputs low through the whole shift, so they drive no path in this mode.
-set_case_analysis 0 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast tick m_axis_tready}]
-
 # Clock arrivals
 set fabric [at_mean_arrival fabric_clk]
 set core [at_mean_arrival core_clk]
 
-# Functional outputs keep their budgets
-# They follow the shifting flops, so they are timed as in the functional mode.
+# Functional ports keep their budgets
+# The port budgets hold in every mode. The inputs reach the functional pins of the
+# scan flops, whose paths stay timed with scan_en high, and the outputs follow the
+# shifting flops, so both are timed as in the functional mode.
+set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$fabric -max 1100 $stream_inputs
+set_input_delay {*}$fabric -min 0 $stream_inputs
+set core_inputs [get_ports {m_axis_tready tick}]
+set_input_delay {*}$core -max 360 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$fabric -max 1100 [get_ports s_axis_tready]
 set_output_delay {*}$fabric -min 0 [get_ports s_axis_tready]
 set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]

@@ -39,28 +39,28 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.027]
 
-# input stream, west edge, fabric clock
+# input stream, west edge, fabric clock; the budget holds in every mode
 [[timing.port]]
 name = "s_axis_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# tap stream, east edge, core clock
+# tap stream, east edge, core clock; the budget holds in every mode
 [[timing.port]]
 name = "m_axis_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# update tick, east edge, core clock
+# update tick, east edge, core clock; the budget holds in every mode
 [[timing.port]]
 name = "tick"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.36]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
@@ -84,3 +84,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_update_cycles"
 max = 1152
+
+# outline fixed at RTL freeze: 56% utilization at 1.5:1 gives a 260.496 x 177.120 um die
+[[goal]]
+figure = "die_area_um2"
+max = 46140
