@@ -51,7 +51,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 # Set the cut pitches the deck needs
 # Default via arrays above M6 break the via spacing rules (V6 and V8), so every
 # connection through those layers uses a 0.114 um cut pitch.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+# The stacks from the rails to M9 are one cut wide. Four cuts wide (the default for
+# a 0.4 um strap), their M3 and M4 pads were 0.37 um long and took three M3 tracks
+# under every M9 strap, every 0.54 um, and detailed routing ended with spacing
+# markers between such a VSS pad and a signal wire beside it (4 on M3 in run
+# route-third, 8 in route-first). The V5 cut of each stack was a single cut
+# already, so the stack's resistance barely changes.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Build the macro grid

@@ -20,11 +20,14 @@ set func_sdc [setting FUNC_SDC constraints/ray_engine_func.sdc]
 set macro_masters {fakeram7_64x256 fakeram_256x128 fakeregfile_128x64}
 
 # Floorplan
-# The core is sized from the netlist unless CORE_WIDTH and CORE_HEIGHT are both set.
+# The outline is fixed since the RTL freeze (commit 0631d6d): 56% utilization at
+# 1.5:1 on that netlist gave a core of 256.176 x 172.800 um, a die of
+# 260.496 x 177.120 um (46,139.1 um2). CORE_WIDTH= CORE_HEIGHT= (both empty) size
+# the core from the netlist again.
 set core_utilization 0.56
 set core_aspect 1.5
-set core_width [setting CORE_WIDTH ""]
-set core_height [setting CORE_HEIGHT ""]
+set core_width [setting CORE_WIDTH 256.176]
+set core_height [setting CORE_HEIGHT 172.800]
 set core_margin 2.16
 set west_band 36.0
 set cordic_length 60.0
