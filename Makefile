@@ -75,7 +75,7 @@ early: place
 	signoff run $(CONFIG) -j $(THREADS) --early build/flow/4_place.odb --out build/signoff/early
 
 # Whole sign-off run and the project's own checks on the final database
-signoff: gds views
+signoff: gds views pictures
 	CHECK_DB=build/flow/6_final.odb $(OPENROAD) -no_init -threads $(THREADS) -exit flow/check_columns.tcl
 	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/report_signoff.tcl
 	$(MAKE) scan-shift four-state

@@ -24,7 +24,8 @@ proc split_slow_clock_leaves {limit buffer_cell} {
     }
     set block [ord::get_db_block]
     set split {}
-    set count 0
+    # Buffer numbers run on across calls, so that a second split names new cells.
+    if {![info exists ::clock_leaf_count]} { set ::clock_leaf_count 0 }
     dict for {net_name pins} $slow {
         set x 0.0
         set y 0.0
@@ -41,7 +42,7 @@ proc split_slow_clock_leaves {limit buffer_cell} {
         }
         set x [expr {$x / [llength $pins]}]
         set y [expr {$y / [llength $pins]}]
-        incr count
+        set count [incr ::clock_leaf_count]
         insert_buffer -buffer_cell $buffer_cell -net [dict get $nets $net_name] -load_pins $pins \
             -location [list $x $y] -buffer_name clock_leaf_buffer_${count}_ -net_name clock_leaf_${count}_
         # insert_buffer may add a number to the names, so the new net is read from the pins.

@@ -228,6 +228,45 @@ estimate_parasitics -placement
 lassign [clock_pin_slew 55.0] clock_pins clock_over clock_worst
 progress [format "Split [llength $split] leaf nets: %d clock pins over 55 ps (slow), worst %.1f ps" $clock_over $clock_worst]
 
+# Hang the port registers near the mean clock arrival
+# The port budgets count from the mean register arrival. Until run route-third
+# the registers were hung at global route, after this stage's hold repair had
+# seen them on their leaves up to 90 ps after the mean: it put a 120 ps delay cell
+# (hold10919) on the m_axis_tready net that feeds all of u_output's skid
+# enables, which at sign-off held the worst setup path (-31.2 ps) while that net
+# then had 43 ps of hold to spare. Hung here, ahead of repair, both repairs see
+# the port registers where they stay.
+source flow/port_clocks.tcl
+set hung [hang_port_registers BUFx8_ASAP7_75t_$flop_flavour 15.0]
+puts [join $hung \n]
+detailed_placement
+estimate_parasitics -placement
+progress "Hung [llength $hung] groups of port registers"
+
+# Move the clock groups nearer the mean register arrival
+# The builder balances gated against free branches coarsely: in run route-third
+# sign-off read core_clk registers from 361 to 568 ps at the slow corner, and unit
+# means from 409 to 527 ps. Each clock gate, and each leaf that drives registers
+# only, hangs from the tree net that lands its registers closest to the mean.
+# No cell is added, so the placement stays legal.
+source flow/clock_balance.tcl
+foreach {clock passes} {core_clk 4 fabric_clk 2} {
+    set balance_lines($clock) [clock_balance::run $clock 15.0 $passes]
+    puts [join $balance_lines($clock) \n]
+}
+estimate_parasitics -placement
+
+# Split the leaves that the moves slowed
+# A group moved up to 80 um from its new tap, and the port register buffers hang
+# from taps far from their registers: 8 clock pins read over 60 ps at the slow
+# corner (worst 105.2 ps) with the split made only before the moves.
+set late_split [split_slow_clock_leaves 55.0 [lindex $tree_buffers 1]]
+puts [join $late_split \n]
+detailed_placement
+estimate_parasitics -placement
+lassign [clock_pin_slew 55.0] clock_pins clock_over clock_worst
+progress [format "Split [llength $late_split] more leaf nets: %d clock pins over 55 ps (slow), worst %.1f ps" $clock_over $clock_worst]
+
 # Reread the constraints on the built tree
 # The port budgets count from the mean register arrival, which the tree has moved.
 read_sdc $func_sdc
@@ -247,7 +286,9 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
 
 # Repair setup
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin 0 -repair_tns 50
+# Setup keeps a margin of 20 ps for the routed wires to come: in run route-third
+# setup read -9.3 ps here and -58.4 ps once routed globally.
+repair_timing -setup -setup_margin 20 -repair_tns 50
 progress [format "After setup repair: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" {*}[timing_summary]]
 
 # Repair hold
@@ -299,6 +340,14 @@ foreach scene {slow fast} {
     report_clock_skew -setup -scenes $scene -digits 1
     report_clock_latency -scenes $scene -digits 1
 }
+puts ""
+puts "Clock groups moved nearer the mean register arrival"
+foreach clock {core_clk fabric_clk} {
+    foreach line $balance_lines($clock) {
+        if {[string match pass* $line] || [string match "*before:*" $line]} { puts $line }
+    }
+}
+puts "Port register groups hung: [llength $hung]"
 puts ""
 puts "SRAM clock pins"
 puts [format "%-24s %-28s %8s %8s %8s %8s" Macro Tap "Wire um" "Target" "Slow" "Fast"]

@@ -4,6 +4,9 @@ THREADS ?= 4
 OPENROAD ?= openroad
 YOSYS ?= yosys
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
+# Log the time and peak memory of the long stages
+MEASURE ?= /usr/bin/time -f 'Elapsed %e s, peak memory %M kB'
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 FUNC_SDC := constraints/ray_engine_func.sdc
@@ -16,7 +19,7 @@ SYNTH_INPUTS = flow/synth.tcl $(sort $(wildcard rtl/*.sv))
 FLOORPLAN_INPUTS = flow/settings.tcl flow/floorplan.tcl
 PDN_INPUTS = flow/settings.tcl flow/pdn.tcl
 SCAN_INPUTS = flow/settings.tcl flow/scan_stitch.tcl $(FUNC_SDC)
-CTS_INPUTS = flow/settings.tcl flow/cts.tcl flow/clock_slew.tcl flow/clock_leaves.tcl $(FUNC_SDC) flow/corners.tcl flow/shift_hold.tcl \
+CTS_INPUTS = flow/settings.tcl flow/cts.tcl flow/clock_slew.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/port_clocks.tcl $(FUNC_SDC) flow/corners.tcl flow/shift_hold.tcl \
 	flow/shift_hold.sdc $(SHIFT_SDC)
 GRT_INPUTS = flow/settings.tcl flow/corners.tcl flow/grt.tcl flow/clock_slew.tcl flow/port_buffers.tcl flow/port_clocks.tcl $(FUNC_SDC)
 ROUTE_INPUTS = flow/settings.tcl flow/route.tcl
@@ -27,6 +30,8 @@ GDS_INPUTS = flow/gds.py
 PLACE_INPUTS = flow/settings.tcl flow/place.tcl flow/layout_image.py $(FUNC_SDC) \
 	$(wildcard flow/register_columns.tcl)
 VIEWS_INPUTS = flow/settings.tcl flow/views.tcl $(FUNC_SDC)
+ROUTE_PICTURE_INPUTS = flow/settings.tcl flow/corners.tcl flow/route_picture.tcl flow/route_picture.py $(FUNC_SDC)
+CONGESTION_PICTURE_INPUTS = flow/settings.tcl flow/congestion_picture.tcl flow/congestion_picture.py
 
 # Run a stage only when the content of its inputs has changed
 # Arguments: stage, stamp directory, input files, output file, command.
@@ -51,7 +56,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place scan cts grt route eco final gds views report-signoff check-floorplan check-columns
+.PHONY: synth floorplan pdn place scan cts grt route eco final gds views pictures report-signoff check-floorplan check-columns
 
 synth:
 	$(call run_stage,synth,$(SYNTH_DIR),$(SYNTH_INPUTS),$(SYNTH_DIR)/ray_engine.v,\
@@ -87,13 +92,13 @@ grt: cts
 
 route: grt
 	$(call run_stage,route,$(FLOW_DIR),$(FLOW_DIR)/grt.sha256 $(ROUTE_INPUTS),\
-		$(FLOW_DIR)/5_2_route.odb,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/route.tcl)
+		$(FLOW_DIR)/5_2_route.odb,$(MEASURE) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/route.tcl)
 
 # Repair the last misses on extracted parasitics
 eco: route
 	$(call run_stage,eco,$(FLOW_DIR),$(FLOW_DIR)/route.sha256 $(ECO_INPUTS),\
 		$(FLOW_DIR)/5_3_eco.odb,( $(OPENROAD) -no_init -threads $(THREADS) -exit flow/extract.tcl \
-		&& $(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco.tcl ))
+		&& $(MEASURE) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco.tcl ))
 
 final: eco
 	$(call run_stage,final,$(FLOW_DIR),$(FLOW_DIR)/eco.sha256 $(FINAL_INPUTS),\
@@ -115,6 +120,17 @@ views: final
 		$(FLOW_DIR)/views/ray_engine_ss.lib,VIEW_CORNER=SS $(OPENROAD) -no_init -threads $(THREADS) -exit flow/views.tcl)
 	$(call run_stage,views_ff,$(FLOW_DIR)/views,$(FLOW_DIR)/views/views.sha256 $(VIEWS_INPUTS),\
 		$(FLOW_DIR)/views/ray_engine_ff.lib,VIEW_CORNER=FF $(OPENROAD) -no_init -threads $(THREADS) -exit flow/views.tcl)
+
+# Draw the routed block and the global-route usage
+# The routed picture shows units, columns, straps and the worst setup path of the
+# final database; the usage picture sums M2 to M7 over the global route's gcells.
+pictures: final
+	$(call run_stage,route_picture,$(FLOW_DIR),$(FLOW_DIR)/final.sha256 $(ROUTE_PICTURE_INPUTS),\
+		$(FLOW_DIR)/route.png,( $(OPENROAD) -no_init -threads $(THREADS) -exit flow/route_picture.tcl \
+		&& PICTURE_IMAGE=$(FLOW_DIR)/route.png $(PYTHON_EXE) flow/route_picture.py ))
+	$(call run_stage,congestion_picture,$(FLOW_DIR),$(FLOW_DIR)/grt.sha256 $(CONGESTION_PICTURE_INPUTS),\
+		$(FLOW_DIR)/congestion.png,( $(OPENROAD) -no_init -threads $(THREADS) -exit flow/congestion_picture.tcl \
+		&& CONGESTION_IMAGE=$(FLOW_DIR)/congestion.png $(PYTHON_EXE) flow/congestion_picture.py ))
 
 # Report utilization, SLVT share and clock insertion delay of the final database
 report-signoff: final

@@ -38,12 +38,10 @@ foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 }
 progress "Split the tie cells: [expr {[llength [$block getInsts]] - $cells_before_ties}] cells added"
 
-# Hang the port registers near the mean clock arrival
-set hung [hang_port_registers BUFx8_ASAP7_75t_L 15.0]
-puts [join $hung \n]
+# The port registers were hung near the mean clock arrival in the tree stage.
 detailed_placement
 estimate_parasitics -placement
-progress [format "Hung [llength $hung] groups of port registers: $timing_format" {*}[timing_summary]]
+progress [format "Buffered ports and ties placed: $timing_format" {*}[timing_summary]]
 
 # Route globally
 # M2 and M3 carry most pin access in the dense logic, so they keep more of their
@@ -67,11 +65,12 @@ repair_design
 progress [format "After design repair: $timing_format" {*}[timing_summary]]
 # HB delay cells are freed for hold repair only, because the platform's *xp* pattern
 # bars them and plain buffers cost about twice as many cells.
-# Extraction after detailed routing read hold 7 ps below this stage's estimate on
-# scan hops (+4.5 ps here, -2.4 ps extracted in run route-first), so hold keeps a
-# margin of 10 ps. Setup read 12 ps better once extracted (-10.5 ps here, +1.8 ps),
-# so it keeps none.
-repair_timing -setup -setup_margin 0 -repair_tns 50
+# Setup keeps 25 ps, the drift measured from here to sign-off in run route-third
+# (-9.9 ps here, -17.3 ps extracted by the flow, -31.2 ps at sign-off). Hold keeps
+# 10 ps: with 20 ps, 11,491 endpoints fell short after setup repair, and the hold
+# repair inside the incremental route had not finished after 75 minutes (run
+# route-fourth), while 10 ps left 2,109 and took 20 minutes.
+repair_timing -setup -setup_margin 25 -repair_tns 50
 unset_dont_use {HB*_ASAP7*}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 set_dont_use {HB*_ASAP7*}

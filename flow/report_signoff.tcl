@@ -137,6 +137,58 @@ foreach clock $clock_domains {
 }
 progress "Measured the clock arrivals"
 
+# Break the core_clk arrivals down by the kind of branch
+# A register is on a port register buffer (port_clock_*), behind a clock gate, or
+# on the free tree. Column registers are those that the place stage scripted, and
+# are counted apart as well. The SRAM clock pins are meant to lead the mean.
+proc branch_of {iterm} {
+    set net [$iterm getNet]
+    for {set hops 0} {$hops < 64} {incr hops} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst]; break }
+        }
+        if {$driver eq ""} { return free }
+        if {[string match port_clock_* [$driver getName]]} { return port }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return gated }
+        if {![string match BUF* [[$driver getMaster] getName]]} { return other }
+        set net [[$driver findITerm A] getNet]
+    }
+    return other
+}
+set column_names {}
+set sites_file [setting COLUMN_SITES $flow_dir/register_columns.sites]
+if {![file exists $sites_file]} { error "column sites $sites_file not found" }
+set channel [open $sites_file]
+foreach line [split [read $channel] \n] {
+    if {[llength $line] >= 1} { dict set column_names [lindex $line 0] 1 }
+}
+close $channel
+set branch_times {}
+dict for {pin corners} [dict get $latencies core_clk] {
+    if {![dict exists $corners slow]} continue
+    set name [sta::get_full_name $pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+    if {$inst eq "NULL"} { error "no instance for $name" }
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    set branch [branch_of [$inst findITerm [file tail $name]]]
+    dict lappend branch_times $branch $time
+    if {[dict exists $column_names [$inst getName]]} { dict lappend branch_times columns $time }
+    dict lappend branch_times unit:[lindex [split [$inst getName] .] 0] $time
+}
+set macro_times {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set vertex [lindex [[sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] vertices] 0]
+        set times [::clock_arrival::at_vertex $vertex rise]
+        if {[dict exists $times core_clk slow]} { lappend macro_times [sta::time_sta_ui [dict get $times core_clk slow]] }
+    }
+}
+if {[llength $macro_times]} { dict set branch_times "SRAM clock pins" $macro_times }
+progress "Broke the core_clk arrivals down by branch"
+
 # Capture the skew on timed paths
 set path_skew ""
 foreach corner {slow fast} {
@@ -171,6 +223,15 @@ foreach clock $clock_domains {
     foreach corner {slow fast} {
         lappend lines [format "%-10s %-6s %9d %8.1f %8.1f %8.1f %8.1f" $clock $corner {*}$arrivals($clock,$corner)]
     }
+}
+lappend lines "" "core_clk arrivals by branch at the slow corner (ps)"
+lappend lines [format "%-24s %9s %8s %8s %8s %8s" Branch Pins Min Mean Max Spread]
+foreach key [lsort [dict keys $branch_times]] {
+    set times [dict get $branch_times $key]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    lappend lines [format "%-24s %9d %8.1f %8.1f %8.1f %8.1f" $key [llength $times] $low \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}]]
 }
 lappend lines "" "Setup skew on timed paths" $path_skew
 set output [open $report w]
