@@ -125,3 +125,106 @@ by ``make function`` (``signoff run --only bench``).
      - Rows are defined at ``-1/4 + r/64`` turn, the column index wraps and
        the row index is clamped.
      - ``extremes`` (ray points straight above and below an antenna)
+
+Layout review of run route-third
+--------------------------------
+
+The routed layout of run route-third (the netlist before the RTL freeze) was
+read against its whole sign-off run, and cases C1 to C8 were entered. Run
+route-fourth is the first layout of the frozen RTL (commit 0631d6d) and carries
+every fix below. Figures are at the slow corner for setup and the fast corner
+for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The worst sign-off setup path, -31.2 ps, ran from ``m_axis_tready`` to
+       ``u_output.skid_data[84]``. Of its 461 ps, 120 ps was one delay cell
+       (``hold10919``) on the net that feeds every skid enable. The tree
+       stage had repaired hold while the port registers still sat on their
+       leaves, up to 90 ps after the mean arrival. Global route then hung them
+       near the mean, and the net kept the cell with 43 ps of hold to spare.
+     - high
+     - The port registers are hung near the mean arrival in the tree stage,
+       ahead of both repairs (``flow/cts.tcl``). Route-fourth showed the
+       deeper cause. The port registers hang from LVT buffer chains, while
+       most registers sit behind RVT clock gates, so they arrive 57 ps early
+       at SS and 69 to 80 ps late at FF against the mean. Hold repair at FF
+       padded the ``m_axis_tready`` trunk again (two cells, 250 ps at SS),
+       and global-route repair had to remove them. Hanging the port
+       registers for both corners is open.
+     - ``runs/route-fourth.rst``
+   * - C2
+     - The other 55 endpoints that failed setup at sign-off were all
+       ``u_output.skid_data`` bits behind ``m_axis_tready`` (the C1 path). No
+       core endpoint failed. The worst core path had +6.3 ps (CORDIC stage 1
+       to 2 of ``u_leg_tx.u_vertical``).
+     - medium
+     - No fix of its own. Setup repair keeps 20 ps of margin in the tree stage
+       and 25 ps at global route (C4).
+     - run route-fourth, sign-off slack
+   * - C3
+     - Hold missed by 0.4 ps at FF on two endpoints (``u_decoder.stage[324]``
+       to ``hold_word[68]``), in both modes.
+     - medium
+     - Open. A hold margin of 20 ps at global route, which would cover the
+       8 ps lost from global route to sign-off, stalled the repair (11,491
+       endpoints short, no iteration in 75 minutes). Global route keeps
+       10 ps, and the rest is left to the ECO on extracted parasitics.
+     - ``runs/route-fourth.rst``
+   * - C4
+     - The flow read setup at -9.9 ps after global route and -17.3 ps after
+       its own extraction, while sign-off read -31.2 ps. The drift from global
+       route to sign-off was 21 ps for setup and 8 ps for hold.
+     - medium
+     - Global route repairs setup with 25 ps of margin. The gap at each stage
+       is recorded again for run route-fourth.
+     - ``runs/route-fourth.rst``
+   * - C5
+     - ``core_clk`` registers arrived from 361.5 to 567.9 ps at SS (206.4 ps of
+       skew, mean 457.9 ps), with 6,516 hold cells. Of 16,078 registers, 15,562
+       are behind clock gates and hold the whole spread. Unit means ran from
+       408.8 ps (``u_endpoints``) to 527.4 ps (``u_leg_rx``). The 219 port
+       registers spread 42.7 ps, and the SRAM clock pins led the mean by
+       65 ps as intended (``flow/report_signoff.tcl``, branch table).
+     - medium
+     - Each clock gate and each free-tree leaf is hung from the tree net that
+       lands its registers nearest the mean (``flow/clock_balance.tcl``). A
+       pass is kept only if it narrows the spread, and a move only if its
+       group comes nearer the mean. At global route the spread fell from
+       221.2 to 146.3 ps (estimated parasitics), but the hold cells rose
+       from 6,516 to 7,706. The FIFO and reset synchronizers on the free
+       tree now set the maximum. Partly closed.
+     - ``runs/route-fourth.rst``
+   * - C6
+     - Detailed routing ended with M3 spacing markers between a ``VSS`` pad
+       and a signal wire (4 in route-third at x = 200.5 um among
+       ``u_rotation`` registers, 8 in route-first). The pads belong to the
+       via stacks from the rails to the M9 straps. Four cuts wide, their M3
+       and M4 pads were 0.37 um long, every 0.54 um under every strap.
+     - medium
+     - The stacks are one cut wide (``flow/pdn.tcl``). Their V5 cut was a
+       single cut already.
+     - run route-fourth, routing check
+   * - C7
+     - The ECO's detailed route swept the whole die (605 markers 45 minutes
+       in, 44 GB of 47) and was stopped.
+     - high
+     - The ECO already locks unchanged cells around ``detailed_placement`` and
+       drops only the wires of changed nets. The margins of C4 aim to leave
+       the routed block nothing to repair.
+     - ``runs/route-fourth.rst``
+   * - C8
+     - Final database, GDS and views of route-third were written by direct
+       commands, so no stamp covered them.
+     - low
+     - Every stage, the pictures and the sign-off run come from ``make
+       signoff``.
+     - ``runs/route-fourth.rst``

@@ -144,6 +144,15 @@ blank until the design is routed.
      -
      -
      - 117,799 synthesized cells; 56.02% of 256.176 x 172.800 um
+   * - route-fourth
+     - 379e6db
+     - frozen RTL, synthesis to global route (detailed route in the record)
+     - +8.3 (global route)
+     - 0
+     - -1.8
+     - 0
+     -
+     - 61% of 256.176 x 172.800 um
 
 The records:
 
@@ -160,10 +169,19 @@ The records:
 - :doc:`route-second`
 - :doc:`route-third`
 - :doc:`rtl-known-bits`
+- :doc:`route-fourth`
 
 The pictures (``place*.png``) are drawn from the placed database by the
 picture step of ``flow/place.tcl`` with ``flow/layout_image.py``: each cell in
 the colour of its unit and the macros in dark grey. ``place.png`` is from run
-place-n10, ``route.png`` is drawn from the GDS of run route-third by
-``flow/route_image.py``, ``place_units_n10.png`` from place-units, ``place_columns_n12.png``
+place-n10. ``route.png`` is drawn from the final database of run route-third
+by ``flow/route_picture.tcl`` and ``flow/route_picture.py``: cells coloured by
+unit (gates numbered by synthesis take the unit of their nearest named
+neighbour and are drawn lighter), the scripted register columns dark, the M8
+and M9 straps light blue under the cells, and the worst setup path at SS on
+the extracted parasitics (-17.3 ps, ``m_axis_tready`` to
+``u_output.skid_data[84]``). ``congestion.png`` is the global-route usage of
+run route-fourth over M2 to M7 in 2.7 um tiles, drawn by
+``flow/congestion_picture.tcl`` and ``flow/congestion_picture.py``.
+``place_units_n10.png`` from place-units, ``place_columns_n12.png``
 from place-columns and ``place_baseline_n12.png`` from place-baseline.

@@ -35,7 +35,7 @@ Each figure names the commit and run that gave it. The records are in
 | Mutants | 85% and 70% | bars passed | route-third, 0631d6d |
 | Scan | every flop in 8 chains | 17,132 flops in 8 chains of 2,141 or 2,142; `make scan-shift` passes all 8 chains on the final netlist | route-third |
 | Gate-level function | bench passes | 24 of 24 items on the synthesized and final netlists; 24 of 24 on the frozen RTL's synthesized netlist | route-third, rtl-known-bits |
-| Routing, DRC, LVS | sign-off | routed on M2 to M7; DRC and LVS pass; the routing check finds 4 M3 spacing markers beside `u_pat_rx` | route-third |
+| Routing, DRC, LVS | sign-off | routed on M2 to M7; DRC and LVS pass; the routing check finds 4 M3 spacing markers between a `VSS` via-stack pad and signal wires among `u_rotation` registers | route-third |
 | Clock pin slew | 60 ps at TT | met (clocks check passes) | route-third |
 
 ## Status
@@ -46,18 +46,28 @@ registers only the vectoring CORDICs' angle bits that can change, which the
 `rtl` check called for. On the synthesized netlist of that commit the `rtl`
 and `gatesim` checks pass, and no layout of it has been made yet.
 
-Run route-third is the last layout, built from the RTL before the freeze
-(record [runs/route-third.rst](runs/route-third.rst)). Its whole `signoff run`
-gives SIGNOFF FAIL, and the block is not signed off. What fails is listed in
-`signoff/pending`: setup and hold at the corners (the ECO's detailed route
-was stopped before it ended, so its repair is not in the layout), the `rtl` check on the pre-freeze netlist,
-four routing markers and the shift-mode output budgets, which the locked limits give
-for the func mode only.
+Run route-third is the last layout with a whole sign-off run, built from the
+RTL before the freeze (record [runs/route-third.rst](runs/route-third.rst)).
+Its `signoff run` gives SIGNOFF FAIL, and the block is not signed off. What
+fails is listed in `signoff/pending`: setup and hold at the corners (the ECO's
+detailed route was stopped before it ended, so its repair is not in the
+layout), the `rtl` check on the pre-freeze netlist and four routing markers.
+The shift-mode port budgets now pass under the locked limits.
+
+Run route-fourth is the first layout of the frozen RTL, at the fixed outline
+(record [runs/route-fourth.rst](runs/route-fourth.rst)). It reached global
+route with setup +8.3 ps, hold -1.8 ps and no overflow, and the clock tree's
+register spread at SS fell from 221.2 to 146.3 ps (both estimated at global
+route). Its detailed route and sign-off run are recorded there as far as they
+went.
 
 ![Routed ray engine](runs/route.png)
 
-The routed picture, of run route-third, is drawn from `build/flow/6_final.gds` by
-`flow/route_image.py` with the platform's layer colours.
+The routed picture is drawn from the final database of run route-third by
+`flow/route_picture.tcl` and `flow/route_picture.py` (`make pictures`): units in
+colour, the scripted register columns dark, the M8 and M9 straps light blue and
+the worst setup path in black. The global-route usage of run route-fourth is in
+[runs/congestion.png](runs/congestion.png).
 
 ## Using the repository
 
