@@ -8,8 +8,8 @@
 # that drives registers only, to the tree net whose arrival lands the registers
 # behind it closest to the mean register arrival of its clock.
 #
-# Needs: the procs arrival_at (cts.tcl) and mean_clock_arrival (the sign-off SDC
-# helpers), propagated clocks and placement parasitics.
+# Needs: the procs arrival_at (cts.tcl) and mean_clock_arrival (sourced by the
+# SDC), propagated clocks and placement parasitics.
 
 namespace eval clock_balance {
     variable wire_delay 0.35
