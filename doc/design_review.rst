@@ -211,8 +211,9 @@ for hold.
        and M4 pads were 0.37 um long, every 0.54 um under every strap.
      - medium
      - The stacks are one cut wide (``flow/pdn.tcl``). Their V5 cut was a
-       single cut already.
-     - run route-fourth, routing check
+       single cut already. Route-fourth's detailed route ends with 0
+       markers. The sign-off routing check has not run on it yet.
+     - ``runs/route-fourth.rst``
    * - C7
      - The ECO's detailed route swept the whole die (605 markers 45 minutes
        in, 44 GB of 47) and was stopped.

@@ -101,4 +101,19 @@ aim of 90 ps is not met, and the hold cells rose instead of falling.
 Detailed route
 --------------
 
-Started at 22:00 with 8 threads on the global-route database above.
+``make route THREADS=8`` on the global-route database above::
+
+    [INFO DRT-0199]   Number of violations = 20729.   (first pass)
+    [INFO DRT-0199]   Number of violations = 2547.    (second pass)
+    [INFO DRT-0199]   Number of violations = 0.
+    [ 97.2 min] Routed in detail, 0 markers left
+    Elapsed 5855.90 s, peak memory 48810000 kB
+
+The router ends with no markers, against 4 in route-third (25,995 after its
+first pass), now that the rail stacks are one cut wide. Peak memory was
+48.8 GB by ``/usr/bin/time`` (47.7 GB by the router's own count), which is at
+the machine's limit: nothing else may run beside this stage.
+
+Not done in this run: extraction, the ECO, final, GDS, views, pictures and the
+whole sign-off run. The routed database exists on the build machine only, so
+the next pass starts again from the stage its scripts change.

@@ -146,12 +146,12 @@ blank until the design is routed.
      - 117,799 synthesized cells; 56.02% of 256.176 x 172.800 um
    * - route-fourth
      - 379e6db
-     - frozen RTL, synthesis to global route (detailed route in the record)
+     - frozen RTL, synthesis to detailed route, one-cut rail stacks
      - +8.3 (global route)
      - 0
      - -1.8
      - 0
-     -
+     - 0 router markers
      - 61% of 256.176 x 172.800 um
 
 The records:

@@ -55,8 +55,8 @@ layout), the `rtl` check on the pre-freeze netlist and four routing markers.
 The shift-mode port budgets now pass under the locked limits.
 
 Run route-fourth is the first layout of the frozen RTL, at the fixed outline
-(record [runs/route-fourth.rst](runs/route-fourth.rst)). It reached global
-route with setup +8.3 ps, hold -1.8 ps and no overflow, and the clock tree's
+(record [runs/route-fourth.rst](runs/route-fourth.rst)). It reached detailed
+route with no router markers (setup +8.3 ps, hold -1.8 ps and no overflow at global route), and the clock tree's
 register spread at SS fell from 221.2 to 146.3 ps (both estimated at global
 route). Its detailed route and sign-off run are recorded there as far as they
 went.
