@@ -8,11 +8,23 @@ source flow/corners.tcl
 source flow/port_buffers.tcl
 source flow/port_clocks.tcl
 
-# Read the extracted parasitics
+# Read the flow's extracted parasitics, then sign-off's
+# The flow's extraction and sign-off's read the routed database apart (run
+# route-third: -17.3 ps against -31.2 ps of setup). The stage before this one
+# runs sign-off's timing on 5_2_route.odb and names its SPEF of each corner in
+# ECO_SPEF_SLOW and ECO_SPEF_FAST; the repair below works on those. Both
+# summaries are printed, so that the gap is on record for every run.
 read_spef -corner slow $flow_dir/5_2_route.spef
 read_spef -corner fast $flow_dir/5_2_route.spef
+progress [format "Routed, flow extraction: $timing_format" {*}[timing_summary]]
+foreach corner {slow fast} {
+    set spef [setting ECO_SPEF_[string toupper $corner] ""]
+    if {$spef eq "" || ![file exists $spef]} { error "no sign-off SPEF for the $corner corner: '$spef'" }
+    read_spef -corner $corner $spef
+    progress "Read $spef at the $corner corner"
+}
 set timing_before [timing_summary]
-progress [format "Routed: $timing_format" {*}$timing_before]
+progress [format "Routed, sign-off extraction: $timing_format" {*}$timing_before]
 
 # Report clock pin slew on the extracted wires
 # Estimated wires read lower than extracted ones; sign-off's limit is 60 ps at TT.

@@ -2,9 +2,14 @@ include = "signoff/ray_engine.limits.toml"
 design = "design.json"
 patience = 4
 
+# The database that the layout checks read: the final one for sign-off; the
+# ECO stage times the routed one (stage = "5_2_route") for its parasitics.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/synth/ray_engine.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]
