@@ -24,7 +24,7 @@ CTS_INPUTS = flow/settings.tcl flow/cts.tcl flow/clock_slew.tcl flow/clock_leave
 GRT_INPUTS = flow/settings.tcl flow/corners.tcl flow/grt.tcl flow/clock_slew.tcl flow/port_buffers.tcl flow/port_clocks.tcl $(FUNC_SDC)
 ROUTE_INPUTS = flow/settings.tcl flow/route.tcl
 ECO_INPUTS = flow/settings.tcl flow/corners.tcl flow/clock_slew.tcl flow/extract.tcl flow/eco.tcl flow/port_buffers.tcl \
-	flow/port_clocks.tcl $(FUNC_SDC) $(SHIFT_SDC) signoff/ray_engine.toml signoff/ray_engine.limits.toml
+	flow/port_clocks.tcl $(FUNC_SDC)
 FINAL_INPUTS = flow/settings.tcl flow/corners.tcl flow/final.tcl $(FUNC_SDC)
 GDS_INPUTS = flow/gds.py
 PLACE_INPUTS = flow/settings.tcl flow/place.tcl flow/layout_image.py $(FUNC_SDC) \
@@ -56,7 +56,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place scan cts grt route eco final gds views pictures report-signoff check-floorplan check-columns
+.PHONY: synth floorplan pdn place scan cts grt route route-timing eco final gds views pictures report-signoff check-floorplan check-columns
 
 synth:
 	$(call run_stage,synth,$(SYNTH_DIR),$(SYNTH_INPUTS),$(SYNTH_DIR)/ray_engine.v,\
@@ -94,17 +94,26 @@ route: grt
 	$(call run_stage,route,$(FLOW_DIR),$(FLOW_DIR)/grt.sha256 $(ROUTE_INPUTS),\
 		$(FLOW_DIR)/5_2_route.odb,$(MEASURE) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/route.tcl)
 
-# Repair the last misses on sign-off's parasitics
-# Sign-off's timing of the routed database (its parasitics and slack checks) runs
-# first, into a folder of its own. It exits 1 while slack misses, so its exit
-# code is not the stage's; the ECO stops if the SPEF of either corner is missing.
-# The flow's own extraction is kept beside it, to record the gap between the two.
+# Time the routed database with sign-off's own parasitics
+# Sign-off's parasitics and slack checks run on 5_2_route.odb, in a folder of
+# their own; signoff/ray_engine.toml names the database through its stage
+# variable. It exits 1 while slack misses, so only an exit above 1 stops the
+# stage, and the SPEF of both corners must exist.
 ROUTE_SIGNOFF := build/signoff/route
-eco: route
-	$(call run_stage,eco,$(FLOW_DIR),$(FLOW_DIR)/route.sha256 $(ECO_INPUTS),\
+ROUTE_TIMING_INPUTS = signoff/ray_engine.toml signoff/ray_engine.limits.toml $(FUNC_SDC) $(SHIFT_SDC)
+route-timing: route
+	$(call run_stage,route_timing,$(FLOW_DIR),$(FLOW_DIR)/route.sha256 $(ROUTE_TIMING_INPUTS),\
+		$(ROUTE_SIGNOFF)/parasitics/FF.spef,( { signoff run signoff/ray_engine.toml -j $(THREADS) -D stage=5_2_route \
+		--only parasitics,slack --out $(ROUTE_SIGNOFF); test $$? -le 1; } \
+		&& test -s $(ROUTE_SIGNOFF)/parasitics/SS.spef && test -s $(ROUTE_SIGNOFF)/parasitics/FF.spef ))
+	@grep -E '^(PASS|FAIL|ERROR|OPEN) ' $(FLOW_DIR)/route_timing.log || true
+
+# Repair the last misses on sign-off's parasitics
+# The flow's own extraction is read first, so that the log keeps the gap between
+# the two.
+eco: route-timing
+	$(call run_stage,eco,$(FLOW_DIR),$(FLOW_DIR)/route_timing.sha256 $(ECO_INPUTS),\
 		$(FLOW_DIR)/5_3_eco.odb,( $(OPENROAD) -no_init -threads $(THREADS) -exit flow/extract.tcl \
-		&& { signoff run signoff/ray_engine.toml -j $(THREADS) -D stage=5_2_route --only parasitics,slack \
-			--out $(ROUTE_SIGNOFF); test $$? -le 1; } \
 		&& ECO_SPEF_SLOW=$(ROUTE_SIGNOFF)/parasitics/SS.spef ECO_SPEF_FAST=$(ROUTE_SIGNOFF)/parasitics/FF.spef \
 		$(MEASURE) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco.tcl ))
 

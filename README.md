@@ -92,10 +92,16 @@ register-column check. Other targets:
 | `make bench` | all bench cases with the project's own Verilator build |
 | `make four-state` | the partial-links case in Icarus, failing on any unknown output |
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
-| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one flow stage each, rerun only when its inputs' content changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `route-timing`, `eco`, `final`, `gds` | one flow stage each, rerun only when its inputs' content changes; `route-timing` runs sign-off's parasitics and slack checks on the routed database, whose SPEF the ECO repairs on |
 | `make views` | the abstract LEF, netlists, SPEF and one Liberty view per corner, from the final database |
 | `make scan-shift` | shifts a pattern through every scan chain of `build/flow/6_final.v` (or `NETLIST=...`) in Verilator |
 | `make report-signoff` | utilization, SLVT share and clock arrival by domain of the final database |
 | `make signoff` | builds to GDS and the views, runs the column check, the figure report, the scan shift and four-state simulations, and then the whole sign-off run with `--record` |
 
 `build/` holds every result and is never committed.
+
+The detailed route of the whole block peaks at about 49 GB of memory at 8
+threads (run route-fifth), and the ECO's detailed route loads the same
+database. On a machine with 48 GiB, give it swap, and run nothing else beside
+these two stages: without swap the kernel stopped the route of run
+route-fifth after 83 minutes.
