@@ -75,7 +75,18 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [ge
 set_false_path -hold -from [get_ports fabric_rst_n] -to [get_pins u_resets.u_fabric_pin.stage1*/D]
 
 # Crossings into core_clk
-# The FIFO word select needs no bound here, because with scan_en high every flop takes SI and the entries reach no D pin.
+# FIFO word select. The entries are fabric_clk registers that reach the functional D
+# pins of core_clk registers. With scan_en high no D pin is captured, but the timer
+# still checks hold there, since the scan flops' Liberty has a hold arc on D with no
+# condition on SE beside the conditional ones, and the core_clk tree arrives about
+# 260 ps after the fabric_clk tree at SS. On the routed database of run route-fifth
+# sign-off read all 474 hold misses of this mode at SS on these paths, the worst
+# -245.8 ps. The crossing keeps the functional mode's bound: an entry holds still from
+# its write until its pointer has passed the synchronizer, two core cycles at least,
+# so one core period is a safe bound.
+set_max_delay 10000 -ignore_clock_latency -from [get_cells u_fifo.g_entry*.word*] -to [get_clocks core_clk]
+# The entries have no hold requirement against core_clk, as in the functional mode.
+set_false_path -hold -from [get_cells u_fifo.g_entry*.word*] -to [get_clocks core_clk]
 # Gray write pointer. One core period of skew keeps a single pointer step in each core cycle at the synchronizer.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_pins u_fifo.u_write_sync.stage1*/D]
 # The write pointer synchronizer has no hold requirement.

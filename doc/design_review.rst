@@ -153,14 +153,17 @@ for hold.
        near the mean, and the net kept the cell with 43 ps of hold to spare.
      - high
      - The port registers are hung near the mean arrival in the tree stage,
-       ahead of both repairs (``flow/cts.tcl``). Route-fourth showed the
-       deeper cause. The port registers hang from LVT buffer chains, while
-       most registers sit behind RVT clock gates, so they arrive 57 ps early
-       at SS and 69 to 80 ps late at FF against the mean. Hold repair at FF
-       padded the ``m_axis_tready`` trunk again (two cells, 250 ps at SS),
-       and global-route repair had to remove them. Hanging the port
-       registers for both corners is open.
-     - ``runs/route-fourth.rst``
+       ahead of both repairs (``flow/cts.tcl``). Hold repair at FF still
+       padded the ``m_axis_tready`` trunk in route-fourth (two cells, 250 ps
+       at SS), and global-route repair had to remove them. Route-fifth
+       measured the tree stage: the 219 port registers arrive 25.1 ps after
+       the mean at SS and 23.6 ps at FF. Ten of the fourteen port buffers
+       hang from one tree net, which the procedure times before any of them
+       loads it. A second hanging after the clock-group moves, judged at
+       both corners (experiment cts-rehang), moved one buffer of fourteen
+       and was not taken. Open: hang the groups one at a time on measured
+       arrivals, with few buffers on any one tree net.
+     - ``runs/route-fourth.rst``, ``runs/route-fifth.rst``
    * - C2
      - The other 55 endpoints that failed setup at sign-off were all
        ``u_output.skid_data`` bits behind ``m_axis_tready`` (the C1 path). No
@@ -184,9 +187,14 @@ for hold.
        its own extraction, while sign-off read -31.2 ps. The drift from global
        route to sign-off was 21 ps for setup and 8 ps for hold.
      - medium
-     - Global route repairs setup with 25 ps of margin. The gap at each stage
-       is recorded again for run route-fourth.
-     - ``runs/route-fourth.rst``
+     - Global route repairs setup with 25 ps of margin. The ECO repairs on
+       sign-off's own SPEF of each corner, which the ``route-timing`` stage
+       takes from sign-off's ``parasitics`` and ``slack`` checks on the
+       routed database. In route-fifth the flow's extraction and sign-off's
+       read the routed database alike (setup +27.4 ps, hold -4.9 ps, TNS
+       -116.9 ps), and so did sign-off's own slack check. From global route
+       to sign-off, setup rose by 19.1 ps and hold fell by 3.1 ps. Closed.
+     - ``runs/route-fifth.rst``
    * - C5
      - ``core_clk`` registers arrived from 361.5 to 567.9 ps at SS (206.4 ps of
        skew, mean 457.9 ps), with 6,516 hold cells. Of 16,078 registers, 15,562
@@ -219,9 +227,12 @@ for hold.
        in, 44 GB of 47) and was stopped.
      - high
      - The ECO already locks unchanged cells around ``detailed_placement`` and
-       drops only the wires of changed nets. The margins of C4 aim to leave
-       the routed block nothing to repair.
-     - ``runs/route-fourth.rst``
+       drops only the wires of changed nets. In route-fifth the ECO changed
+       291 cells and 580 nets. Its detailed route still swept the whole die
+       in each pass (20, 14 and 14 minutes, 45.6 GB peak), then stopped
+       after 54 minutes with DRT-1231 on an untouched pin. Open: destroy the
+       wires of a net whose pin loses access, and route again.
+     - ``runs/route-fifth.rst``
    * - C8
      - Final database, GDS and views of route-third were written by direct
        commands, so no stamp covered them.
@@ -229,3 +240,18 @@ for hold.
      - Every stage, the pictures and the sign-off run come from ``make
        signoff``.
      - ``runs/route-fourth.rst``
+   * - C9
+     - Found in route-fifth: sign-off read 474 hold misses in the ``shift``
+       mode at SS (worst -245.8 ps, 530 at FF), all from the FIFO entries
+       ``u_fifo.g_entry[*].word`` (``fabric_clk``) into ``u_decoder``
+       registers (``core_clk``). The shift constraints left this crossing
+       unbounded, on the reasoning that with ``scan_en`` high no D pin is
+       captured; the scan flops' Liberty keeps a hold arc on D with no
+       condition on SE, so the timer checks those pins.
+     - high
+     - The shift constraints give the crossing the functional mode's pair,
+       ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``.
+       On the routed database the ``slack``, ``sdc``, ``constrained`` and
+       ``exceptions`` checks then leave only the 53 hold misses that the
+       functional mode shares, which the ECO repairs.
+     - ``runs/route-fifth.rst``

@@ -144,6 +144,15 @@ blank until the design is routed.
      -
      -
      - 117,799 synthesized cells; 56.02% of 256.176 x 172.800 um
+   * - route-fifth
+     - 0cdc2c4
+     - frozen RTL, synthesis to final database, ECO route stopped (DRT-1231)
+     - +27.4 (sign-off, routed)
+     - 0
+     - -4.9
+     - 0
+     - 0 router markers
+     - 61% of 256.176 x 172.800 um
    * - route-fourth
      - 379e6db
      - frozen RTL, synthesis to detailed route, one-cut rail stacks
@@ -170,6 +179,7 @@ The records:
 - :doc:`route-third`
 - :doc:`rtl-known-bits`
 - :doc:`route-fourth`
+- :doc:`route-fifth`
 
 The pictures (``place*.png``) are drawn from the placed database by the
 picture step of ``flow/place.tcl`` with ``flow/layout_image.py``: each cell in

@@ -61,12 +61,23 @@ register spread at SS fell from 221.2 to 146.3 ps (both estimated at global
 route). Its detailed route and sign-off run are recorded there as far as they
 went.
 
+Run route-fifth is the second layout of the frozen RTL (record
+[runs/route-fifth.rst](runs/route-fifth.rst)). The flow repeated
+route-fourth exactly up to the detailed route, which ended with 0 markers.
+On the routed database, sign-off's own timing read setup +27.4 ps in every
+mode and corner, and hold -4.9 ps at FF on 53 endpoints. The flow's
+extraction reads the same figures. The shift mode also missed hold on the
+FIFO crossing, whose shift-mode bound was missing; that bound is now in
+`constraints/ray_engine_shift.sdc`. The ECO repaired hold to +8.0 ps, but
+its detailed route stopped with DRT-1231, so the block is not signed off.
+The open items are in `signoff/pending`.
+
 ![Routed ray engine](runs/route.png)
 
-The routed picture is drawn from the final database of run route-third by
+The routed picture is drawn from the final database of run route-fifth (unrepaired routed database) by
 `flow/route_picture.tcl` and `flow/route_picture.py` (`make pictures`): units in
 colour, the scripted register columns dark, the M8 and M9 straps light blue and
-the worst setup path in black. The global-route usage of run route-fourth is in
+the worst setup path in black. The global-route usage of run route-fifth is in
 [runs/congestion.png](runs/congestion.png).
 
 ## Using the repository
