@@ -144,7 +144,7 @@ The final database, GDS, views and pictures were made from the unrepaired
 routed database, with ``ECO_REPAIR=0 make -j3 gds views pictures THREADS=8``.
 The stage stamps do not record ``ECO_REPAIR``. The final report reads setup
 +27.4 ps and hold -4.9 ps (TNS -116.9 ps). A whole sign-off run on that
-database was started, but the session ended before it could be read.
+database was started and then stopped unfinished, to leave time for CI.
 ``runs/route.png`` and ``runs/congestion.png`` are drawn from this run.
 
 Open after this run
