@@ -23,7 +23,7 @@ CTS_INPUTS = flow/settings.tcl flow/cts.tcl flow/clock_slew.tcl flow/clock_leave
 	flow/shift_hold.sdc $(SHIFT_SDC)
 GRT_INPUTS = flow/settings.tcl flow/corners.tcl flow/grt.tcl flow/clock_slew.tcl flow/port_buffers.tcl flow/port_clocks.tcl $(FUNC_SDC)
 ROUTE_INPUTS = flow/settings.tcl flow/route.tcl
-ECO_INPUTS = flow/settings.tcl flow/corners.tcl flow/clock_slew.tcl flow/extract.tcl flow/eco.tcl flow/port_buffers.tcl \
+ECO_INPUTS = flow/settings.tcl flow/corners.tcl flow/clock_slew.tcl flow/extract.tcl flow/eco.tcl flow/hold_vt_swap.tcl flow/port_buffers.tcl \
 	flow/port_clocks.tcl $(FUNC_SDC)
 FINAL_INPUTS = flow/settings.tcl flow/corners.tcl flow/final.tcl $(FUNC_SDC)
 GDS_INPUTS = flow/gds.py
