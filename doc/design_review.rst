@@ -177,11 +177,16 @@ for hold.
      - Hold missed by 0.4 ps at FF on two endpoints (``u_decoder.stage[324]``
        to ``hold_word[68]``), in both modes.
      - medium
-     - Open. A hold margin of 20 ps at global route, which would cover the
-       8 ps lost from global route to sign-off, stalled the repair (11,491
+     - A hold margin of 20 ps at global route, which would cover the 8 ps
+       lost from global route to sign-off, stalled the repair (11,491
        endpoints short, no iteration in 75 minutes). Global route keeps
-       10 ps, and the rest is left to the ECO on extracted parasitics.
-     - ``runs/route-fourth.rst``
+       10 ps, and the ECO repairs the rest on sign-off's SPEF. Route-fifth's
+       routed database missed by 4.9 ps on 53 endpoints at FF. The ECO now
+       swaps cells on those hold paths to the next slower Vt flavour
+       (``flow/hold_vt_swap.tcl``), with a margin of 3 ps and a setup floor
+       of 10 ps: 106 swaps took hold to +3.2 ps and setup to +26.1 ps
+       (run route-sixth). Closure is judged by sign-off in that run.
+     - ``runs/route-fourth.rst``, ``runs/route-sixth.rst``
    * - C4
      - The flow read setup at -9.9 ps after global route and -17.3 ps after
        its own extraction, while sign-off read -31.2 ps. The drift from global
@@ -230,9 +235,14 @@ for hold.
        drops only the wires of changed nets. In route-fifth the ECO changed
        291 cells and 580 nets. Its detailed route still swept the whole die
        in each pass (20, 14 and 14 minutes, 45.6 GB peak), then stopped
-       after 54 minutes with DRT-1231 on an untouched pin. Open: destroy the
-       wires of a net whose pin loses access, and route again.
-     - ``runs/route-fifth.rst``
+       after 54 minutes with DRT-1231 on an untouched pin. The ECO now
+       repairs hold by Vt swaps first. A cell's LVT and RVT views have the
+       same outline and pins and differ only in their implant layers, so no
+       cell moves and no wire changes, and no detailed route is needed: the
+       stage took 3.3 minutes at 5.1 GB (run route-sixth). Buffering and the
+       incremental route remain as the fallback where swaps fall short;
+       that path still has no remedy for DRT-1231 and stays open.
+     - ``runs/route-fifth.rst``, ``runs/route-sixth.rst``
    * - C8
      - Final database, GDS and views of route-third were written by direct
        commands, so no stamp covered them.
