@@ -91,3 +91,58 @@ detailed route::
     Elapsed 165.27 s, peak memory 5133228 kB
 
 The final stage's own extraction read setup +26.1 ps and hold +3.2 ps.
+
+Sign-off
+--------
+
+The first ``make signoff`` (commit a28d7ce with the doc changes of b8ae34f
+not yet made) passed every check, but failed ``slack``, ``rtl`` and
+``routing`` on three rows of ``signoff/pending`` under which nothing failed
+any more. Commit b8ae34f dropped them, and ``make signoff THREADS=8`` at that
+commit (every stage stamped current, so only the own checks and the sign-off
+run ran) ended::
+
+    PASS  lvs          7 of 7 items passed, 443 s
+    PASS  gatesim      24 of 24 items passed, 554 s
+    PASS  power        4 of 4 items passed, 699 s
+    PASS  slack        36 of 36 items passed, 866 s
+    PASS  mutants      2 of 2 items passed, 982 s
+    PASS  ir           2 of 2 items passed, 1088 s
+    PASS  drc          3 of 3 items passed, 1232 s
+    PASS  clocks       16 of 16 items passed, 1415 s
+    PASS  rtl          7 of 7 items passed, 1432 s
+    PASS  routing      6 of 6 items passed, 1898 s
+    SIGNOFF PASS ray_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 32 minutes at 8 cores and wrote ``runs/signoff.csv``. Its
+figures:
+
+=======================  ==========================================================
+Setup                    +26.1 ps at SS (``u_leg_rx`` vertical CORDIC stage 7 to 8),
+                         +168.9 ps at TT, +243.6 ps at FF; shift +4.84 ns
+Hold                     +1.5 ps at SS, +4.1 ps at TT, +3.2 ps at FF, the same in
+                         both modes; worst at SS a scan path from
+                         ``u_endpoints.g_link[2].staged_record[184]`` to
+                         ``u_endpoints.g_link[1].velocity[149]`` (SI)
+Clock                    ``core_clk`` mean arrival 467.1 ps at SS, register skew
+                         120.5 ps (sign-off: 120.5 ps), port skew 53.7 ps,
+                         clock pin slew 54 ps
+Area                     134,059 standard cells and 6,033 taps, 60.72% of the
+                         core; SLVT 2.82% of cells
+Routing                  774,797 um of wire, 1,182,732 vias, 0 markers; DRC
+                         0 violations (53,126 markers of 16 rules that stock
+                         blocks break, not judged); LVS clean
+Power                    106.7 mW on the workload at TT; static IR drop 1.13%
+                         (VSS), 0.93% (VDD)
+=======================  ==========================================================
+
+Open after this run
+-------------------
+
+* Hold at SS has only +1.5 ps. The ECO swapped at the fast corner only; the
+  SS path above has one register that can swap. A second ECO pass at the slow
+  corner, tried on a copy of this run's routed database, swapped that one
+  register (107 swaps in all) and read +9.4 ps at SS in the flow, with setup
+  and FF hold unchanged.
+* ``core_clk`` register skew 120.5 ps at SS against the 90 ps aim of C5; the
+  port registers 25 ps late (C1).

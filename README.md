@@ -24,60 +24,56 @@ Each figure names the commit and run that gave it. The records are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | 904.2 ps | WNS -31.2 ps on 56 endpoints, TNS -0.90 ns (miss; the ECO repair to +6.3 ps was not routed) | route-third |
-| Hold at FF, routed and extracted | met | -0.4 ps on 2 endpoints | route-third |
-| Throughput (`update_cycles`) | at most 1,152 | 1,093 | bench, 0631d6d |
-| Cells | about 50,000 | 117,799 synthesized from the frozen RTL (N = 10); 137,957 standard cells with taps in the final database of route-third | rtl-known-bits, route-third |
+| Core clock at SS, routed and extracted | 904.2 ps | setup +26.1 ps in both modes at SS (worst `u_leg_rx` CORDIC stage 7 to 8); TT +168.9 ps, FF +243.6 ps | route-sixth, b8ae34f |
+| Hold, routed and extracted | met in every mode and corner | +1.5 ps at SS, +4.1 ps at TT, +3.2 ps at FF, both modes | route-sixth, b8ae34f |
+| Throughput (`update_cycles`) | at most 1,152 | 1,093 | route-sixth (bench check) |
+| Cells | about 50,000 | 117,790 synthesized from the frozen RTL (N = 10); 134,059 standard cells without taps in the final database | route-sixth |
 | `CORDIC_ITERATIONS` | 10 to 14 | 10 (106,289 cells at 12) | synth-first |
-| SLVT share | at most 35% | 0.31% of cells, 0.25% of cell area | route-third |
-| Utilization, outline | 56% at 1.5:1 | frozen netlist: 56.02% of a 256.176 x 172.800 um core in a 260.496 x 177.120 um die; 60.20% in route-third's final database after the tree and repair | rtl-known-bits, route-third |
-| Bench coverage | 90% | 99.7% lines, 99.5% branches (coverage check passes in route-third) | coverage, 1dea981 |
-| Mutants | 85% and 70% | bars passed | route-third, 0631d6d |
-| Scan | every flop in 8 chains | 17,132 flops in 8 chains of 2,141 or 2,142; `make scan-shift` passes all 8 chains on the final netlist | route-third |
-| Gate-level function | bench passes | 24 of 24 items on the synthesized and final netlists; 24 of 24 on the frozen RTL's synthesized netlist | route-third, rtl-known-bits |
-| Routing, DRC, LVS | sign-off | routed on M2 to M7; DRC and LVS pass; the routing check finds 4 M3 spacing markers between a `VSS` via-stack pad and signal wires among `u_rotation` registers | route-third |
-| Clock pin slew | 60 ps at TT | met (clocks check passes) | route-third |
+| SLVT share | at most 35% | 2.82% of cells, 2.32% of cell area | route-sixth |
+| Utilization, outline | 56% at 1.5:1 | 56.02% of a 256.176 x 172.800 um core in a 260.496 x 177.120 um die (46,139 um2) for the frozen netlist; 60.72% in the final database after the tree and repair | route-sixth |
+| Bench coverage | 90% | 99.7% lines, 99.5% branches | route-sixth (coverage check) |
+| Mutants | 85% and 70% | 93.3% and 90.0% | route-sixth (mutants check) |
+| Scan | every flop in 8 chains | 17,138 flops in 8 chains of 2,142 or 2,143; `make scan-shift` passes all 8 chains on the final netlist | route-sixth |
+| Gate-level function | bench passes | 24 of 24 items on the synthesized and final netlists; `rtl` 7 of 7 | route-sixth |
+| Routing, DRC, LVS | sign-off | routed on M2 to M7 with 0 router markers; routing, DRC and LVS checks pass | route-sixth |
+| Clock | skew aim 90 ps (review C5) | `core_clk` register skew 120.5 ps at SS, 87.2 ps at FF; clock pin slew 54 ps; clocks check passes | route-sixth |
+| Power, IR drop | sign-off | 106.7 mW on the workload at TT; static IR drop 1.13% (VSS), 0.93% (VDD) | route-sixth |
 
 ## Status
 
 The RTL is frozen at commit 0631d6d (record
-[runs/rtl-known-bits.rst](runs/rtl-known-bits.rst)). Its last change
-registers only the vectoring CORDICs' angle bits that can change, which the
-`rtl` check called for. On the synthesized netlist of that commit the `rtl`
-and `gatesim` checks pass, and no layout of it has been made yet.
+[runs/rtl-known-bits.rst](runs/rtl-known-bits.rst)).
 
-Run route-third is the last layout with a whole sign-off run, built from the
-RTL before the freeze (record [runs/route-third.rst](runs/route-third.rst)).
-Its `signoff run` gives SIGNOFF FAIL, and the block is not signed off. What
-fails is listed in `signoff/pending`: setup and hold at the corners (the ECO's
-detailed route was stopped before it ended, so its repair is not in the
-layout), the `rtl` check on the pre-freeze netlist and four routing markers.
-The shift-mode port budgets now pass under the locked limits.
+Run route-sixth (record [runs/route-sixth.rst](runs/route-sixth.rst)) is
+signed off: `make signoff` at commit b8ae34f, on the build machine and from
+the stamps of the stages before it, ended with SIGNOFF PASS (28 checks
+passed; frozen, antenna, rebuilt, levels, faults and record not applicable) and wrote `runs/signoff.csv`. Its layout
+repeats route-fifth byte for byte up to detailed routing. The ECO stage then
+repaired the last hold misses (-4.9 ps on 53 endpoints at FF) by swapping 106
+cells from LVT to RVT, whose views differ only in their implant layers, so no
+cell moved and no wire changed. `signoff/pending` keeps only the row of the
+early run on the placed database.
 
-Run route-fourth is the first layout of the frozen RTL, at the fixed outline
-(record [runs/route-fourth.rst](runs/route-fourth.rst)). It reached detailed
-route with no router markers (setup +8.3 ps, hold -1.8 ps and no overflow at global route), and the clock tree's
-register spread at SS fell from 221.2 to 146.3 ps (both estimated at global
-route). Its detailed route and sign-off run are recorded there as far as they
-went.
+Open, with the review cases in [doc/design_review.rst](doc/design_review.rst):
 
-Run route-fifth is the second layout of the frozen RTL (record
-[runs/route-fifth.rst](runs/route-fifth.rst)). The flow repeated
-route-fourth exactly up to the detailed route, which ended with 0 markers.
-On the routed database, sign-off's own timing read setup +27.4 ps in every
-mode and corner, and hold -4.9 ps at FF on 53 endpoints. The flow's
-extraction reads the same figures. The shift mode also missed hold on the
-FIFO crossing, whose shift-mode bound was missing; that bound is now in
-`constraints/ray_engine_shift.sdc`. The ECO repaired hold to +8.0 ps, but
-its detailed route stopped with DRT-1231, so the block is not signed off.
-The open items are in `signoff/pending`.
+* Hold margins are thin: +1.5 ps at SS, +4.1 ps at TT and +3.2 ps at FF. A
+  top level that times the block flat may read hold a few picoseconds worse.
+* The `core_clk` register skew is 120.5 ps at SS, above the 90 ps aimed at
+  in C5; the tree stage adds 7,706 hold cells. The 219 port registers still
+  hang 25 ps after the mean (C1).
+* A clean `make signoff` from an empty `build/` was not run in one session
+  (C8): synthesis to scan insertion are stamped from run route-fifth's make
+  on this machine with the same inputs, and `make` rebuilt the tree stage
+  onwards in route-sixth.
+* The ECO's fallback (buffering and an incremental detailed route) has no
+  remedy yet for DRT-1231 (C7); route-sixth did not need it.
 
 ![Routed ray engine](runs/route.png)
 
-The routed picture is drawn from the final database of run route-fifth (unrepaired routed database) by
+The routed picture is drawn from the final database of run route-sixth by
 `flow/route_picture.tcl` and `flow/route_picture.py` (`make pictures`): units in
 colour, the scripted register columns dark, the M8 and M9 straps light blue and
-the worst setup path in black. The global-route usage of run route-fifth is in
+the worst setup path in black. The global-route usage of run route-sixth is in
 [runs/congestion.png](runs/congestion.png).
 
 ## Using the repository
@@ -112,7 +108,7 @@ register-column check. Other targets:
 `build/` holds every result and is never committed.
 
 The detailed route of the whole block peaks at about 49 GB of memory at 8
-threads (run route-fifth), and the ECO's detailed route loads the same
-database. On a machine with 48 GiB, give it swap, and run nothing else beside
+threads (48.5 GB in run route-sixth), and the ECO's fallback detailed route
+loads the same database. On a machine with 48 GiB, give it swap, and run nothing else beside
 these two stages: without swap the kernel stopped the route of run
 route-fifth after 83 minutes.
