@@ -58,7 +58,8 @@ proc path_summary {} {
     # A search leaves the path ends of the one before it stale: read each at once
     set setup [[lindex [find_timing_paths -path_delay max -scene slow -sort_by_slack -group_path_count 1] 0] slack]
     set hold [[lindex [find_timing_paths -path_delay min -scene fast -sort_by_slack -group_path_count 1] 0] slack]
-    return [list [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+    set hold_slow [[lindex [find_timing_paths -path_delay min -scene slow -sort_by_slack -group_path_count 1] 0] slack]
+    return [list [expr {$setup * 1e12}] [expr {$hold * 1e12}] [expr {$hold_slow * 1e12}]]
 }
 
 # Pass the database on when nothing misses
@@ -73,16 +74,22 @@ if {![setting ECO_REPAIR 1] || (!$misses && [dict size $marked] == 0 && [llength
 source flow/hold_vt_swap.tcl
 set swap_margin [setting ECO_SWAP_HOLD_MARGIN 3.0]
 set swap_floor [setting ECO_SWAP_SETUP_FLOOR 10.0]
-set swaps [vt_swap_hold $swap_margin $swap_floor 10]
+# The fast corner first, where most misses are; then the slow corner, where
+# sign-off's worst hold stood at +1.5 ps after the fast corner alone (run
+# route-sixth); then the fast corner again for what the slow pass changed.
+set swaps {}
+foreach scene {fast slow fast} {
+    lappend swaps {*}[vt_swap_hold $swap_margin $swap_floor 10 $scene]
+}
 set channel [open $flow_dir/5_3_eco_swaps.rpt w]
 puts $channel "# Vt swaps of the ECO stage (flow/hold_vt_swap.tcl): instance, old master, new master, endpoint"
 puts $channel "# hold margin $swap_margin ps, setup floor $swap_floor ps, [llength $swaps] swaps"
 foreach swap $swaps { puts $channel [join $swap "  "] }
 close $channel
-lassign [path_summary] swap_setup swap_hold
-progress [format "Swapped the Vt of %d cells: worst setup path %.1f ps (slow), worst hold path %.1f ps (fast)" \
-    [llength $swaps] $swap_setup $swap_hold]
-if {$swap_setup >= 0 && $swap_hold >= 0 && [dict size $marked] == 0 && [llength [unbuffered_ports]] == 0} {
+lassign [path_summary] swap_setup swap_hold swap_hold_slow
+progress [format "Swapped the Vt of %d cells: worst setup path %.1f ps (slow), worst hold path %.1f ps (fast), %.1f ps (slow)" \
+    [llength $swaps] $swap_setup $swap_hold $swap_hold_slow]
+if {$swap_setup >= 0 && $swap_hold >= 0 && $swap_hold_slow >= 0 && [dict size $marked] == 0 && [llength [unbuffered_ports]] == 0} {
     write_db $flow_dir/5_3_eco.odb
     progress "Wrote $flow_dir/5_3_eco.odb: Vt swaps only, no cell moved and no wire changed"
     exit

@@ -60,13 +60,14 @@ proc vt_cell_setup_slack {inst} {
     return $worst
 }
 
-# Swap cells on hold paths; returns a list of {instance from to endpoint}
-proc vt_swap_hold {hold_margin setup_floor max_rounds} {
+# Swap cells on hold paths at one corner's scene; returns a list of
+# {instance from to endpoint}
+proc vt_swap_hold {hold_margin setup_floor max_rounds scene} {
     set swaps {}
     for {set round 1} {$round <= $max_rounds} {incr round} {
         # Path ends go stale once a cell is replaced: note names first
         set work {}
-        foreach path_end [find_timing_paths -path_delay min -scene fast -group_path_count 5000 \
+        foreach path_end [find_timing_paths -path_delay min -scene $scene -group_path_count 5000 \
                               -endpoint_path_count 1 -slack_max $hold_margin] {
             lappend work [list [get_full_name [$path_end pin]] [vt_path_cells $path_end]]
         }
@@ -89,7 +90,7 @@ proc vt_swap_hold {hold_margin setup_floor max_rounds} {
                 break
             }
         }
-        progress "Vt swap round $round: [llength $work] endpoints under $hold_margin ps, $round_swaps swaps"
+        progress "Vt swap round $round ($scene): [llength $work] endpoints under $hold_margin ps, $round_swaps swaps"
         if {[llength $work] == 0 || $round_swaps == 0} break
     }
     return $swaps
