@@ -185,7 +185,10 @@ for hold.
        swaps cells on those hold paths to the next slower Vt flavour
        (``flow/hold_vt_swap.tcl``), with a margin of 3 ps and a setup floor
        of 10 ps: 106 swaps took hold to +3.2 ps and setup to +26.1 ps
-       (run route-sixth). Closure is judged by sign-off in that run.
+       (run route-sixth). Sign-off of route-sixth read hold +1.5 ps at SS,
+       +4.1 ps at TT and +3.2 ps at FF in both modes, and passed. The SS
+       figure sat on a scan path that the fast-corner search could not see;
+       the ECO now also searches the slow corner. Closed.
      - ``runs/route-fourth.rst``, ``runs/route-sixth.rst``
    * - C4
      - The flow read setup at -9.9 ps after global route and -17.3 ps after
@@ -214,8 +217,11 @@ for hold.
        group comes nearer the mean. At global route the spread fell from
        221.2 to 146.3 ps (estimated parasitics), but the hold cells rose
        from 6,516 to 7,706. The FIFO and reset synchronizers on the free
-       tree now set the maximum. Partly closed.
-     - ``runs/route-fourth.rst``
+       tree now set the maximum. On the final database of route-sixth the
+       register skew is 120.5 ps at SS and 87.2 ps at FF, mean 467.1 ps at SS
+       (``flow/report_signoff.tcl``), against the 90 ps aimed at. Partly
+       closed; open.
+     - ``runs/route-fourth.rst``, ``runs/route-sixth.rst``
    * - C6
      - Detailed routing ended with M3 spacing markers between a ``VSS`` pad
        and a signal wire (4 in route-third at x = 200.5 um among
@@ -224,9 +230,10 @@ for hold.
        and M4 pads were 0.37 um long, every 0.54 um under every strap.
      - medium
      - The stacks are one cut wide (``flow/pdn.tcl``). Their V5 cut was a
-       single cut already. Route-fourth's detailed route ends with 0
-       markers. The sign-off routing check has not run on it yet.
-     - ``runs/route-fourth.rst``
+       single cut already. Route-fourth's, route-fifth's and route-sixth's
+       detailed routes end with 0 markers, and sign-off's routing and DRC
+       checks pass on route-sixth. Closed.
+     - ``runs/route-fourth.rst``, ``runs/route-sixth.rst``
    * - C7
      - The ECO's detailed route swept the whole die (605 markers 45 minutes
        in, 44 GB of 47) and was stopped.
@@ -248,8 +255,14 @@ for hold.
        commands, so no stamp covered them.
      - low
      - Every stage, the pictures and the sign-off run come from ``make
-       signoff``.
-     - ``runs/route-fourth.rst``
+       signoff``. In route-sixth ``make`` rebuilt the tree stage onwards and
+       ran the whole sign-off run to SIGNOFF PASS at commit b8ae34f, with
+       synthesis to scan insertion stamped current from route-fifth's
+       ``make`` of the same inputs on the same machine. A run from an empty
+       ``build/`` takes about four hours to the routed database and was not
+       repeated in that session. Closed for the stamped chain; the run from
+       empty stays to be done.
+     - ``runs/route-fourth.rst``, ``runs/route-sixth.rst``
    * - C9
      - Found in route-fifth: sign-off read 474 hold misses in the ``shift``
        mode at SS (worst -245.8 ps, 530 at FF), all from the FIFO entries
