@@ -188,8 +188,11 @@ for hold.
        (run route-sixth). Sign-off of route-sixth read hold +1.5 ps at SS,
        +4.1 ps at TT and +3.2 ps at FF in both modes, and passed. The SS
        figure sat on a scan path that the fast-corner search could not see;
-       the ECO now also searches the slow corner. Closed.
-     - ``runs/route-fourth.rst``, ``runs/route-sixth.rst``
+       the ECO now also searches the slow corner, and run route-seventh
+       (commit 5a128b0) signed off with hold +9.4 ps at SS, +6.6 ps at TT
+       and +3.2 ps at FF in both modes. Closed.
+     - ``runs/route-fourth.rst``, ``runs/route-sixth.rst``,
+       ``runs/route-seventh.rst``
    * - C4
      - The flow read setup at -9.9 ps after global route and -17.3 ps after
        its own extraction, while sign-off read -31.2 ps. The drift from global

@@ -144,6 +144,15 @@ blank until the design is routed.
      -
      -
      - 117,799 synthesized cells; 56.02% of 256.176 x 172.800 um
+   * - route-seventh
+     - 5a128b0
+     - ECO at both corners on route-sixth's routed database; 107 Vt swaps; SIGNOFF PASS
+     - +26.1 (sign-off, final)
+     - 0
+     - +9.4 (SS), +3.2 (FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 60.72% of 256.176 x 172.800 um
    * - route-sixth
      - b8ae34f
      - frozen RTL, make from the tree stage to sign-off; ECO by 106 Vt swaps; SIGNOFF PASS
@@ -190,6 +199,7 @@ The records:
 - :doc:`route-fourth`
 - :doc:`route-fifth`
 - :doc:`route-sixth`
+- :doc:`route-seventh`
 
 The pictures (``place*.png``) are drawn from the placed database by the
 picture step of ``flow/place.tcl`` with ``flow/layout_image.py``: each cell in

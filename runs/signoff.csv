@@ -5,7 +5,7 @@ ray_engine,core_area_um2,44267.2
 ray_engine,die_area_um2,46139.1
 ray_engine,excepted_endpoints,2004
 ray_engine,exceptions,38
-ray_engine,hold_slack_ns,0.001491
+ray_engine,hold_slack_ns,0.003234
 ray_engine,max_delays_ns,13.4042
 ray_engine,period_ns,0.9042
 ray_engine,power_mw,106.673

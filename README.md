@@ -24,8 +24,8 @@ Each figure names the commit and run that gave it. The records are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | 904.2 ps | setup +26.1 ps in both modes at SS (worst `u_leg_rx` CORDIC stage 7 to 8); TT +168.9 ps, FF +243.6 ps | route-sixth, b8ae34f |
-| Hold, routed and extracted | met in every mode and corner | +1.5 ps at SS, +4.1 ps at TT, +3.2 ps at FF, both modes | route-sixth, b8ae34f |
+| Core clock at SS, routed and extracted | 904.2 ps | setup +26.1 ps in both modes at SS (worst `u_leg_rx` CORDIC stage 7 to 8); TT +168.9 ps, FF +243.6 ps | route-seventh, 5a128b0 |
+| Hold, routed and extracted | met in every mode and corner | +9.4 ps at SS, +6.6 ps at TT, +3.2 ps at FF, both modes (route-sixth: +1.5, +4.1, +3.2) | route-seventh, 5a128b0 |
 | Throughput (`update_cycles`) | at most 1,152 | 1,093 | route-sixth (bench check) |
 | Cells | about 50,000 | 117,790 synthesized from the frozen RTL (N = 10); 134,059 standard cells without taps in the final database | route-sixth |
 | `CORDIC_ITERATIONS` | 10 to 14 | 10 (106,289 cells at 12) | synth-first |
@@ -44,20 +44,26 @@ Each figure names the commit and run that gave it. The records are in
 The RTL is frozen at commit 0631d6d (record
 [runs/rtl-known-bits.rst](runs/rtl-known-bits.rst)).
 
-Run route-sixth (record [runs/route-sixth.rst](runs/route-sixth.rst)) is
-signed off: `make signoff` at commit b8ae34f, on the build machine and from
-the stamps of the stages before it, ended with SIGNOFF PASS (28 checks
-passed; frozen, antenna, rebuilt, levels, faults and record not applicable) and wrote `runs/signoff.csv`. Its layout
-repeats route-fifth byte for byte up to detailed routing. The ECO stage then
-repaired the last hold misses (-4.9 ps on 53 endpoints at FF) by swapping 106
-cells from LVT to RVT, whose views differ only in their implant layers, so no
-cell moved and no wire changed. `signoff/pending` keeps only the row of the
-early run on the placed database.
+Run route-seventh (record [runs/route-seventh.rst](runs/route-seventh.rst))
+is signed off: `make signoff THREADS=8` at commit 5a128b0 ended with SIGNOFF
+PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record
+not applicable) and wrote `runs/signoff.csv`. It reran the ECO and all after
+it on the routed database of run route-sixth (record
+[runs/route-sixth.rst](runs/route-sixth.rst)), which had signed off at commit
+b8ae34f with hold +1.5 ps at SS. That layout repeats route-fifth byte for
+byte up to detailed routing. The ECO repairs the last hold misses (-4.9 ps on
+53 endpoints at FF) by swapping cells from LVT to RVT, whose views differ only
+in their implant layers, so no cell moves and no wire changes: 106 swaps at
+the fast corner and one more at the slow corner. `signoff/pending` keeps only
+the row of the early run on the placed database. Figures in the table from
+route-sixth hold for route-seventh too, which changed nothing but the Vt of
+one more register.
 
 Open, with the review cases in [doc/design_review.rst](doc/design_review.rst):
 
-* Hold margins are thin: +1.5 ps at SS, +4.1 ps at TT and +3.2 ps at FF. A
-  top level that times the block flat may read hold a few picoseconds worse.
+* Hold at FF has +3.2 ps, on a scan path with no cell between its registers.
+  A top level that times the block flat may read hold a few picoseconds
+  worse; more margin there needs a delay cell and an ECO detailed route.
 * The `core_clk` register skew is 120.5 ps at SS, above the 90 ps aimed at
   in C5; the tree stage adds 7,706 hold cells. The 219 port registers still
   hang 25 ps after the mean (C1).
@@ -66,7 +72,7 @@ Open, with the review cases in [doc/design_review.rst](doc/design_review.rst):
   on this machine with the same inputs, and `make` rebuilt the tree stage
   onwards in route-sixth.
 * The ECO's fallback (buffering and an incremental detailed route) has no
-  remedy yet for DRT-1231 (C7); route-sixth did not need it.
+  remedy yet for DRT-1231 (C7); neither route-sixth nor route-seventh needed it.
 
 ![Routed ray engine](runs/route.png)
 
