@@ -262,8 +262,8 @@ for hold.
        ran the whole sign-off run to SIGNOFF PASS at commit b8ae34f, with
        synthesis to scan insertion stamped current from route-fifth's
        ``make`` of the same inputs on the same machine. A run from an empty
-       ``build/`` takes about four hours to the routed database and was not
-       repeated in that session. Closed for the stamped chain; the run from
+       ``build/`` takes about three hours to the routed database and has not
+       been repeated for this record. Closed for the stamped chain; the run from
        empty stays to be done.
      - ``runs/route-fourth.rst``, ``runs/route-sixth.rst``
    * - C9

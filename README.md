@@ -67,7 +67,7 @@ Open, with the review cases in [doc/design_review.rst](doc/design_review.rst):
 * The `core_clk` register skew is 120.5 ps at SS, above the 90 ps aimed at
   in C5; the tree stage adds 7,706 hold cells. The 219 port registers still
   hang 25 ps after the mean (C1).
-* A clean `make signoff` from an empty `build/` was not run in one session
+* A `make signoff` from an empty `build/` has not been run for this record
   (C8): synthesis to scan insertion are stamped from run route-fifth's make
   on this machine with the same inputs, and `make` rebuilt the tree stage
   onwards in route-sixth.
