@@ -72,3 +72,17 @@ reason = "FIFO words are read in the core domain only after the synchronized wri
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from fabric_clk to core_clk hold the shifted bit for half a cycle"
+
+# Hand-off views: the committed copies in views/ must equal the ones that
+# `make views` writes from the final database
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/flow/views/*.sdc"
