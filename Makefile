@@ -4,14 +4,14 @@ THREADS ?= 4
 CONFIG := signoff/ray_engine.toml
 PYTHON ?= python3
 
-.PHONY: all check test-model test-sram-models four-state scan-shift cases check-cases bench lint function mutants coverage early check-floorplan signoff clean
+.PHONY: all check test-model test-sram-models four-state scan-shift cases check-cases bench lint function mutants coverage early check-floorplan signoff release check-top check-views copy-views clean
 
 all: check
 
 include flow/flow.mk
 
 # Check everything that CI runs
-check: test-model test-sram-models four-state check-cases lint function mutants coverage place early check-floorplan check-columns
+check: test-model test-sram-models four-state check-cases lint function mutants coverage place early check-floorplan check-columns check-top
 
 # Test the reference model
 test-model:
@@ -71,15 +71,64 @@ coverage:
 	signoff run $(CONFIG) -j $(THREADS) --only coverage --out build/signoff/coverage
 
 # Constraints and taps on the placed database
-early: place
-	signoff run $(CONFIG) -j $(THREADS) --early build/flow/4_place.odb --out build/signoff/early
+# The placed database with its scan chains stitched, so that the scan outputs
+# are driven and the func mode's false path to them matches paths
+early: scan
+	signoff run $(CONFIG) -j $(THREADS) --early build/flow/4_1_scan.odb --out build/signoff/early
 
 # Whole sign-off run and the project's own checks on the final database
-signoff: gds views pictures
+signoff: gds views pictures check-views
 	CHECK_DB=build/flow/6_final.odb $(OPENROAD) -no_init -threads $(THREADS) -exit flow/check_columns.tcl
 	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/report_signoff.tcl
 	$(MAKE) scan-shift four-state
 	signoff run $(CONFIG) -j $(THREADS) --record
+
+# Integrate four engines from the committed views and time them port to port
+check-top:
+	$(PYTHON) tests/top/emulator_top.py --views views --out build/top
+
+# Copy the hand-off views that are committed (LEF, Liberty, SDC) into views/
+copy-views: views
+	cp build/flow/views/*.lef build/flow/views/*.lib build/flow/views/*.sdc views/
+
+# Sign-off's parasitics of the final database, for the view timing check
+VIEW_CHECK := build/views_check
+VIEW_SPEF := build/signoff/views/parasitics
+view-parasitics: final
+	$(call run_stage,view_parasitics,$(FLOW_DIR),$(FLOW_DIR)/final.sha256 signoff/ray_engine.toml signoff/ray_engine.limits.toml,\
+		$(VIEW_SPEF)/FF.spef,( { signoff run $(CONFIG) -j $(THREADS) --only parasitics --out build/signoff/views; test $$? -le 1; } \
+		&& test -s $(VIEW_SPEF)/SS.spef && test -s $(VIEW_SPEF)/FF.spef ))
+
+# Check the built views against the routed block, each check also on a bad input
+# The timing views against flat timing with sign-off's parasitics, then a fast
+# view written with both corners loaded, which must fail; the abstract against
+# the netlist and the GDS, then with the tick pin moved 1.08 um, which must
+# fail; and the four-engine top on the built views.
+check-views: views gds view-parasitics
+	mkdir -p $(VIEW_CHECK)/bad
+	$(PYTHON) tests/views/check_view_timing.py --views build/flow/views --netlist build/flow/views/ray_engine.v \
+		--spef-dir $(VIEW_SPEF) --out $(VIEW_CHECK)/timing
+	VIEW_OUT=$(VIEW_CHECK)/bad/ray_engine_ff.lib VIEW_SPEF=build/flow/views/ray_engine.spef \
+		$(OPENROAD) -no_init -threads $(THREADS) -exit tests/views/two_corner_view.tcl > $(VIEW_CHECK)/bad/two_corner_view.log 2>&1
+	@if $(PYTHON) tests/views/check_view_timing.py --views build/flow/views --netlist build/flow/views/ray_engine.v \
+		--spef-dir $(VIEW_SPEF) --out $(VIEW_CHECK)/timing_bad --lib FF=$(VIEW_CHECK)/bad/ray_engine_ff.lib \
+		> $(VIEW_CHECK)/timing_bad.log 2>&1; then echo "check-views: the two-corner view passed the timing check"; exit 1; fi
+	@grep -E '^check_view_timing: FAIL, [0-9]+ arcs compared at SS and FF, [1-9][0-9]* outside' $(VIEW_CHECK)/timing_bad.log
+	$(PYTHON_EXE) tests/views/check_view_abstract.py --lef build/flow/views/ray_engine.lef \
+		--netlist build/flow/views/ray_engine_pg.v --gds $(FLOW_DIR)/6_final.gds
+	$(PYTHON) tests/views/move_pin.py build/flow/views/ray_engine.lef $(VIEW_CHECK)/bad/ray_engine.lef tick 1.08
+	@if $(PYTHON_EXE) tests/views/check_view_abstract.py --lef $(VIEW_CHECK)/bad/ray_engine.lef \
+		--netlist build/flow/views/ray_engine_pg.v --gds $(FLOW_DIR)/6_final.gds > $(VIEW_CHECK)/abstract_bad.log 2>&1; \
+		then echo "check-views: the abstract with a moved pin passed"; exit 1; fi
+	@grep -E '^MISS pin tick: M4 rectangle .* lies on no M4 pin shape' $(VIEW_CHECK)/abstract_bad.log
+	$(PYTHON) tests/top/emulator_top.py --views build/flow/views --out $(VIEW_CHECK)/top
+
+# Release run: the whole sign-off with the release bars, after the view checks
+release: gds views pictures check-views
+	CHECK_DB=build/flow/6_final.odb $(OPENROAD) -no_init -threads $(THREADS) -exit flow/check_columns.tcl
+	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/report_signoff.tcl
+	$(MAKE) scan-shift four-state
+	signoff run $(CONFIG) -j $(THREADS) --release --record
 
 clean:
 	rm -rf build/*

@@ -29,7 +29,7 @@ FINAL_INPUTS = flow/settings.tcl flow/corners.tcl flow/final.tcl $(FUNC_SDC)
 GDS_INPUTS = flow/gds.py
 PLACE_INPUTS = flow/settings.tcl flow/place.tcl flow/layout_image.py $(FUNC_SDC) \
 	$(wildcard flow/register_columns.tcl)
-VIEWS_INPUTS = flow/settings.tcl flow/views.tcl $(FUNC_SDC)
+VIEWS_INPUTS = flow/settings.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 ROUTE_PICTURE_INPUTS = flow/settings.tcl flow/corners.tcl flow/route_picture.tcl flow/route_picture.py $(FUNC_SDC)
 CONGESTION_PICTURE_INPUTS = flow/settings.tcl flow/congestion_picture.tcl flow/congestion_picture.py
 
