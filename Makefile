@@ -4,7 +4,7 @@ THREADS ?= 4
 CONFIG := signoff/ray_engine.toml
 PYTHON ?= python3
 
-.PHONY: all check test-model test-sram-models four-state scan-shift cases check-cases bench lint function mutants coverage early check-floorplan signoff release check-top check-views copy-views clean
+.PHONY: all check test-model test-sram-models four-state scan-shift cases check-cases bench lint function mutants coverage early check-floorplan signoff release check-top check-views copy-views view-tables clean
 
 all: check
 
@@ -84,8 +84,16 @@ signoff: gds views pictures check-views
 	signoff run $(CONFIG) -j $(THREADS) --record
 
 # Integrate four engines from the committed views and time them port to port
+# and check that the tables of the integration notes match the committed views
 check-top:
 	$(PYTHON) tests/top/emulator_top.py --views views --out build/top
+	$(PYTHON) tests/views/view_tables.py --views views --out build/top/view_tables.rst
+	diff doc/view_tables.rst build/top/view_tables.rst
+	@echo "doc/view_tables.rst matches the committed views"
+
+# Write the tables of the integration notes from the committed views
+view-tables:
+	$(PYTHON) tests/views/view_tables.py --views views --out doc/view_tables.rst
 
 # Copy the hand-off views that are committed (LEF, Liberty, SDC) into views/
 copy-views: views

@@ -2,86 +2,267 @@ Integration notes
 =================
 
 The emulator top carries four ray engines, each serving four links ahead of
-the fading convolution array. This page lists what you need to place and
-connect one of them.
+the fading convolution array. This page gives what the top needs to place,
+connect, clock, power and time one of them. Figures come from the views of
+run release-1.0 (record ``runs/release-1.0.rst``) unless another run is named;
+the tables in `View tables`_ are generated from the committed views.
 
-Clocks and resets
------------------
+Hand-off views
+--------------
+
+``make views`` writes every view from the final database
+(``build/flow/6_final.odb``) into ``build/flow/views``; ``make gds`` writes the
+layout. The LEF, Liberty and SDC files are committed in ``views/``, and sign-off
+(``[[rebuilt]]`` in ``signoff/ray_engine.toml``) holds them equal to the rebuilt
+ones. The netlists, the SPEF and the GDS are not committed, as the
+specification keeps netlists, SPEF and GDS out of the repository; their
+checksums for release 1.0 are in ``doc/release_notes.rst``.
+
+=========================================  ==================================================
+File                                       Contents
+=========================================  ==================================================
+``views/ray_engine.lef``                   abstract: outline, signal pins on M4 and M5,
+                                           supply pins on M9, obstructions on M1 to M8
+``views/ray_engine_ss.lib``                timing view at SS, func mode, late paths
+``views/ray_engine_ss_early.lib``          the same with early clock-to-output tables
+``views/ray_engine_ff.lib``                timing view at FF, func mode, late paths
+``views/ray_engine_ff_early.lib``          the same with early clock-to-output tables
+``views/ray_engine_ss_arrival.sdc``        mean clock arrival at the registers at SS
+``views/ray_engine_ff_arrival.sdc``        mean clock arrival at the registers at FF
+``views/ray_engine_func.sdc``              the block's constraints, func mode
+``views/ray_engine_shift.sdc``             the block's constraints, shift mode
+``build/flow/views/ray_engine.v``          gate-level netlist without taps and fill
+``build/flow/views/ray_engine_pg.v``       the same with supplies, taps and fill
+``build/flow/views/ray_engine.spef``       extracted parasitics, one file for both corners
+``build/flow/6_final.gds``                 layout; the SRAM macros are empty cells
+=========================================  ==================================================
+
+Each Liberty view is written in a session with only its own corner loaded,
+from the func constraints without their ``set_driving_cell`` lines: with
+several corners loaded the fast view takes the slow clock-to-output delays,
+and a driving cell on the clock port is counted into every arc.
+
+The arcs are nominal. ``write_timing_model`` leaves the SDC's OCV derates out,
+so the top applies its own (the block signs off with 5% on cells and nets and
+10% on the macros). ``write_timing_model`` also gives each output a single
+clock-to-output arc, taken from the late path; the early path was 12 to 90 ps
+shorter (the most at ``s_axis_tready``), which would make hold at the top
+optimistic. ``flow/views.tcl`` therefore writes a second view per corner,
+``*_early.lib``, whose clock-to-output tables hold the earliest arrival at
+each output, per output edge and load, timed in the same session. Read both::
+
+    read_liberty -max views/ray_engine_ss.lib
+    read_liberty -min views/ray_engine_ss_early.lib
+
+The clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
+which only a propagated clock takes: time the engines with propagated clocks.
+
+The extraction of the views uses the platform's cut resistances, which the
+technology LEF lacks, so the view SPEF equals sign-off's extraction apart from
+its date line (compared on the final database of run route-seventh). The
+extraction rules hold one process corner, so one SPEF serves SS and FF.
+
+Checks on the views
+^^^^^^^^^^^^^^^^^^^
+
+``make check-views`` runs three checks on the built views, each also on a bad
+input that must make it fail:
+
+- ``tests/views/check_view_timing.py`` times every port flat (netlist, cell
+  libraries, sign-off's parasitics) and through the views, under the same
+  port constraints, at SS and FF. Every arc of the views (setup and hold of
+  each input, late and early clock-to-output of each output) must lie within
+  2 ps or 2% of the flat one. The bad input is a fast view written with both
+  corners loaded (``tests/views/two_corner_view.tcl``).
+- ``tests/views/check_view_abstract.py`` holds the LEF's pins to the ports of
+  the netlist with supplies, and every pin rectangle to a GDS pin shape of the
+  same name on the same layer; supply straps are traced to their net through
+  M8, V8 and M9. The bad input is the LEF with ``tick`` moved 1.08 um
+  (``tests/views/move_pin.py``).
+- ``tests/top/emulator_top.py`` builds a top from the abstract's pins with
+  four engines in a column, 20 um apart, west edges to the fabric and east
+  edges to the convolution array, places its pins, estimates wires from
+  placement and times every top port at SS and FF from the LEF and Liberty
+  alone, with the block's budgets (``tests/top/emulator_top.sdc``). It runs in
+  ``make check`` on the committed views, and in ``make check-views`` on the
+  built ones.
+
+Results are in ``runs/release-1.0.rst``.
+
+Clocks
+------
 
 ============  ==========================================================
 Pin           Connection
 ============  ==========================================================
-core_clk      1105.92 MHz, shared with the convolution array; east edge
-fabric_clk    400 MHz stream clock of the fabric; west edge
-core_rst_n    asynchronous, low for at least 32 core cycles
-fabric_rst_n  asynchronous, low for at least 8 fabric cycles
+core_clk      1105.92 MHz (904.2 ps), shared with the convolution array; east edge
+fabric_clk    400 MHz (2.5 ns) stream clock of the fabric; west edge
 ============  ==========================================================
 
-Assert both resets together at power-up. The two clocks are asynchronous, and
-the block holds every crossing inside itself. Do not constrain paths between
-the two clock domains at the top: the block's SDC bounds them with
-``set_max_delay -ignore_clock_latency``.
+The two clocks are asynchronous, and the block holds every crossing inside
+itself: do not time paths between them at the top. The block's SDC bounds
+them with ``set_max_delay -ignore_clock_latency``.
 
-After a core reset, every table is marked incomplete, so the fabric must
-reload the cluster, ray and pattern tables before it sets ``run`` again. A
-fabric reset alone keeps the configuration and the tap stream running.
+Insertion delay from each clock pin to the block's registers and macros is
+in `Clock insertion`_ at SS and FF. The block's port budgets count from the
+mean arrival at its registers (417.3 ps for ``core_clk`` and 189.2 ps for
+``fabric_clk`` at SS; 255.1 ps and 111.6 ps at FF). Balance the top's
+registers that talk to an engine against that mean: a top register clocked at
+the same time as the engine's mean register sees the budgets below as they are
+written. ``views/ray_engine_CORNER_arrival.sdc`` gives the means as Tcl
+variables, and ``tests/top/emulator_top.sdc`` shows the translation: with the
+clock defined at the engine's clock pin, an input budget B becomes an input
+delay of B plus the mean, and an output budget B an output delay of B minus
+it.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers and
+holds with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each
+output. The top's side of each path owns the rest of the period.
+
+=====================================  ==========  ======  ================================
+Ports                                  Clock       Edge    Block side, each of setup and hold
+=====================================  ==========  ======  ================================
+``s_axis_tdata/tvalid/tlast`` (in)     fabric_clk  west    1.1 ns of 2.5 ns
+``s_axis_tready`` (out)                fabric_clk  west    1.1 ns of 2.5 ns
+``m_axis_tdata/tvalid/tlast/tuser``    core_clk    east    360 ps of 904.2 ps
+``m_axis_tready``, ``tick`` (in)       core_clk    east    360 ps of 904.2 ps
+``scan_in``, ``scan_out``, ``scan_en`` both        south   2.5 ns of 10 ns, shift mode only
+``core_rst_n``, ``fabric_rst_n``       own clock   east,   asynchronous, see `Resets`_
+                                                   west
+=====================================  ==========  ======  ================================
+
+Every port has a buffer of its own next to its pin, and the registers on
+port paths are clocked near the mean register arrival. `Port arcs`_ lists the
+setup, hold and clock-to-output values of the views by port.
 
 Streams
--------
+^^^^^^^
 
-The input stream (``s_axis_*``) enters on the west edge and is timed with a
-1.1 ns budget on each side of the block boundary, counted from the mean clock
-arrival at the block's registers. The tap stream (``m_axis_*``) and ``tick``
-leave and enter on the east edge with a 360 ps budget. ``tick`` must be a
-one-cycle pulse on ``core_clk``, normally every 1,152 cycles. A tick that comes
-less than ``3 N + 1,058`` cycles (1,088 at N = 10) after the last accepted one
-is dropped and flagged as an overrun.
+``tick`` must be a one-cycle pulse on ``core_clk``, normally every 1,152
+cycles. A tick that comes less than ``3 N + 1,058`` cycles (1,088 at N = 10)
+after the last accepted one is dropped and flagged as an overrun. Hold
+``m_axis_tready`` high where you can: back-pressure only delays the drain, but
+a set that has not drained by the next tick makes that tick be dropped.
 
-Hold ``m_axis_tready`` high where you can. Back-pressure only delays the drain,
-but a set that has not drained by the next tick makes that tick be dropped.
+Resets
+------
+
+Both resets are asynchronous at the pins, active low, and synchronized in the
+block by two flip-flops in their own domain. Assert both together at
+power-up, and hold each low for at least:
+
+============  ===============================  ==========================================
+Pin           Minimum low time                 Why
+============  ===============================  ==========================================
+core_rst_n    32 core cycles (28.9 ns)         reaches the fabric side in 9.3 ns, three
+                                               times covered
+fabric_rst_n  8 fabric cycles (20 ns)          empties both FIFO sides in 15.2 ns
+============  ===============================  ==========================================
+
+A shorter pulse may be missed or act in part. After a core reset every table
+is marked incomplete and a clear sweep of 128 core cycles zeroes both tap
+sets, so the fabric must reload the cluster, ray and pattern tables before it
+sets ``run`` again. A fabric reset alone keeps the configuration and the tap
+stream running. ``doc/interface.rst`` gives the full sequence.
+
+The block's SDC bounds each reset pin to its first synchronizer stage by
+``set_max_delay -ignore_clock_latency`` of one period of its clock (904.2 ps,
+2.5 ns) with no hold check. The views time the reset pins as plain setup to
+their clock (`Port arcs`_): at the top, constrain the reset sources as
+asynchronous, with a maximum delay to the pin, not as synchronous inputs.
 
 Scan
 ----
 
-``scan_en`` selects the scan path of every flip-flop and opens every clock gate.
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` on the south edge.
+============================  ==================================================
+Chains                        8, from ``scan_in[i]`` to ``scan_out[i]``
+Flops                         17,138 SDFH flops: chains 0 and 1 of 2,143, chains
+                              2 to 7 of 2,142
+Lockup latches                2, where chains 0 and 1 pass from ``fabric_clk`` to
+                              ``core_clk``
+Inversion                     every flop passes QN to the next SI: a bit leaves
+                              ``scan_out`` inverted once per flop (odd parity on
+                              chains 0 and 1, even on chains 2 to 7)
+Shift                         100 MHz on both clock pins, ``scan_en`` high;
+                              chains end on ``core_clk`` flops
+Test enable                   ``scan_en`` also opens every clock gate
+============================  ==================================================
+
 Hold ``scan_en`` low in functional operation and the functional inputs low
-during shift. Both clock pins run at 100 MHz in the shift mode.
-``scan_out`` is timed in the ``shift`` mode only. In the ``func`` constraints
-it carries a zero output delay, so that it counts as constrained, and a false
-path: in functional operation ``scan_en`` is low and nothing at the top may
-sample ``scan_out``, whose value is then the last flop of each chain.
+during shift. In the ``func`` constraints ``scan_out`` carries a zero output
+delay, so that it counts as constrained, and a false path: nothing at the top
+may sample it then. The Liberty views model the ``func`` mode only; shift-mode
+timing of the scan ports rests on the block's ``shift`` SDC and its 2.5 ns
+budgets. ``make scan-shift`` shifts a pattern through all 8 chains of the
+final netlist (run route-sixth); the order of each chain is written to
+``build/flow/scan_chains.order``.
 
-Physical views
---------------
+Power
+-----
 
-The hand-off views are the GDS, the LEF abstract, the netlist, the SPEF, the
-SDC of each mode and Liberty timing views at the SS and FF corners. ``make gds
-views`` writes them from the final database:
+=====================  ========================================================
+Supply pins            ``VDD`` and ``VSS`` on M9 only, 47 straps each, 0.4 um
+                       wide, 5.4 um apart per net, the nets alternating 2.7 um
+                       apart, over the full core height (`Supply pins`_)
+Block grid             M1 and M2 rails at 0.54 um, M8 straps 1.08 um apart
+                       (covered by the M8 obstruction), M9 straps as above;
+                       SRAM supply bars on M4 joined by M5 straps
+Power                  106.7 mW at TT in the func mode on sign-off's workload
+                       (test=workload, 9,666 ns of bench activity, 100% of pins
+                       annotated): 67.0 mW macros, 9.7 mW clock, 1.4 mW
+                       leakage (run route-seventh)
+Static IR drop         0.93% on VDD and 1.13% on VSS (7.9 mV), with ideal
+                       supplies on all 47 M9 straps of each net and 3 mW per
+                       SRAM macro (run route-seventh); the limit is 2% per rail
+=====================  ========================================================
 
-======================================  ================================================
-File                                    Contents
-======================================  ================================================
-``build/flow/6_final.gds``              layout, cells by reference, SRAMs as black boxes
-``build/flow/views/ray_engine.lef``     abstract with pins and obstructions
-``build/flow/views/ray_engine.v``       gate-level netlist without taps and fill
-``build/flow/views/ray_engine_pg.v``    the same with supplies, taps and fill
-``build/flow/views/ray_engine.spef``    extracted parasitics (the rules have one corner)
-``build/flow/views/ray_engine_ss.lib``  timing view at SS
-``build/flow/views/ray_engine_ff.lib``  timing view at FF
-``constraints/ray_engine_*.sdc``        constraints of the func and shift modes
-======================================  ================================================
+The drop assumes each M9 strap is fed along its length. Join every strap of
+the block to the top's grid on M9, for example with the top's M9 straps on the
+same 5.4 um pitch running on through the block's; the top's own drop to the
+block's straps comes on top of the block's.
 
-Every port has a buffer of its own next to its pin, and the registers on port
-paths are clocked near the mean register arrival from which the port budgets
-count. The pin sides below are fixed by the floorplan script. Signal pins are on M4 (west and east) and M5
-(south). The supply pins VDD and VSS are on M9, and M8 and M9 above the block
-carry only its power grid. Route over the block on M8 and M9 only with power.
+Layers and keep-outs
+--------------------
 
-Each timing view is written in a session with only its own corner loaded,
-because with several corners loaded the fast view takes the slow
-clock-to-output delays and hides hold misses at the top.
+- Signals use M2 to M7 inside the block (M1 carries no signal wire). Signal
+  pins are on M4 (west and east edges) and M5 (south edge); `Pin map`_ gives
+  every pin with its coordinate.
+- The abstract obstructs M1 to M8 over the whole outline: route nothing of
+  the top over the block below M9. M8 holds the block's straps 1.08 um apart.
+- M9 over the block holds only the block's supply straps, which are its
+  ``VDD`` and ``VSS`` pins; the abstract shows them as pins and no M9
+  obstruction.
+- There is no pin on the north edge. Leave a channel at the west, east and
+  south edges for the pins; the test top uses 20 um between engines, and the
+  block's own pin channel is 10 um.
+- The GDS holds the SRAM macros as empty cells, since the kit gives them no
+  layout: the top's stream must supply theirs.
 
-The SRAM views are typical only, so the timing through the macros is an
-estimate with a 10% derate. The block's share of the static IR-drop budget is
-2% per rail, with the macros counted at 3 mW each.
+Known misses and weaknesses
+---------------------------
+
+- Hold at FF inside the block is +3.2 ps (run route-seventh), on a scan path
+  with no cell between its registers (``velocity[89]`` to
+  ``active_position[121]``). Flat timing of a top may read hold inside a
+  block a few ps worse than the block alone, so this path is the first to
+  recheck in the top's flat timing.
+- ``core_clk`` register skew is 120.5 ps at SS, against an aim of 90 ps
+  (run route-seventh); the earliest and latest insertion differ by 183 ps at
+  SS (`Clock insertion`_).
+- The port registers are clocked 25 ps after the mean register arrival
+  (run route-seventh); the budgets hold with that included.
+- The SRAM models are typical only; timing through the macros is an estimate
+  with a 10% derate.
+- The views model the ``func`` mode only, with nominal arcs. The early view is
+  the project's own: ``write_timing_model`` gives no early arc, and the view
+  timing check is what holds it to flat timing.
+- The reset pins' arcs in the views are plain setup arcs; their real bound is
+  the block SDC's ``set_max_delay -ignore_clock_latency``.
+
+View tables
+-----------
+
+.. include:: view_tables.rst
