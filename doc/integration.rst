@@ -192,7 +192,9 @@ Test enable                   ``scan_en`` also opens every clock gate
 ============================  ==================================================
 
 Hold ``scan_en`` low in functional operation and the functional inputs low
-during shift. In the ``func`` constraints ``scan_out`` carries a zero output
+during shift. The top's constraints set the same case analysis as the block's:
+``scan_en`` and ``scan_in`` at 0 in the ``func`` mode, ``scan_en`` at 1 in the
+``shift`` mode. In the ``func`` constraints ``scan_out`` carries a zero output
 delay, so that it counts as constrained, and a false path: nothing at the top
 may sample it then. The Liberty views model the ``func`` mode only; shift-mode
 timing of the scan ports rests on the block's ``shift`` SDC and its 2.5 ns
