@@ -70,7 +70,11 @@ def main():
         sys.exit('gds: %d errors, %s not written' % (errors, gds_file))
 
     # Write the stream
-    stream.write(gds_file)
+    # Without timestamps, so that the same database gives the same bytes and the
+    # release notes can give the stream's checksum.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    stream.write(gds_file, save_options)
     print('gds: wrote %s (%d cells, %d macro black boxes)' % (gds_file, stream.cells(), empty_macros))
 
 

@@ -192,22 +192,6 @@ if {$routed_nets > 0} {
     puts "Warning: $database has no routed wires. The $corner view uses parasitics estimated from placement."
 }
 
-# Write the mean clock arrival at the registers
-# The port budgets of the func SDC count from the mean arrival of each clock at
-# the block's registers, measured here as sign-off measures it. A top adds it to
-# the budgets to time the block's ports from the clock pins.
-set arrival_lines {}
-foreach clock {core_clk fabric_clk} {
-    set mean [mean_clock_arrival $clock]
-    if {$mean <= 0} { error "the mean arrival of $clock is $mean, the clock reaches no register" }
-    lappend arrival_lines [format "set ray_engine_mean_arrival_ps(%s) %.2f" $clock $mean]
-}
-set arrival_file $views_dir/${top}_[string tolower $corner]_arrival.sdc
-write_with_header $arrival_file hash [list $generated_by \
-    "Mean clock arrival at the ray engine's registers at $corner, in ps after the edge at" \
-    "its clock pin. The block's port budgets count from it."] "[join $arrival_lines \n]\n"
-progress "Wrote $arrival_file"
-
 # Write the timing model
 # write_timing_model gives each arc its nominal delay: the SDC's OCV derates are
 # not in it, and the top applies its own. Each output gets one clock-to-output
@@ -223,6 +207,23 @@ write_with_header $views_dir/$name.lib c [list $generated_by \
     "Nominal arcs without OCV derates; clock-to-output arcs from the late paths." \
     "Read it with -max, and ${name}_early.lib with -min."] $model
 progress "Wrote $views_dir/$name.lib"
+
+# Write the mean clock arrival at the registers
+# Measured after the model is written: measured before it, the model's late
+# clock-to-output arcs came out up to 14 ps above flat timing at SS. The port budgets of the func SDC count from the mean arrival of each clock at
+# the block's registers, measured here as sign-off measures it. A top adds it to
+# the budgets to time the block's ports from the clock pins.
+set arrival_lines {}
+foreach clock {core_clk fabric_clk} {
+    set mean [mean_clock_arrival $clock]
+    if {$mean <= 0} { error "the mean arrival of $clock is $mean, the clock reaches no register" }
+    lappend arrival_lines [format "set ray_engine_mean_arrival_ps(%s) %.2f" $clock $mean]
+}
+set arrival_file $views_dir/${top}_[string tolower $corner]_arrival.sdc
+write_with_header $arrival_file hash [list $generated_by \
+    "Mean clock arrival at the ray engine's registers at $corner, in ps after the edge at" \
+    "its clock pin. The block's port budgets count from it."] "[join $arrival_lines \n]\n"
+progress "Wrote $arrival_file"
 
 # Write the early view
 # The single clock-to-output arc is the late path's, which lies 12 to 90 ps
