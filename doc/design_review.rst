@@ -261,11 +261,13 @@ for hold.
        signoff``. In route-sixth ``make`` rebuilt the tree stage onwards and
        ran the whole sign-off run to SIGNOFF PASS at commit b8ae34f, with
        synthesis to scan insertion stamped current from route-fifth's
-       ``make`` of the same inputs on the same machine. A run from an empty
-       ``build/`` takes about three hours to the routed database and has not
-       been repeated for this record. Closed for the stamped chain; the run from
-       empty stays to be done.
-     - ``runs/route-fourth.rst``, ``runs/route-sixth.rst``
+       ``make`` of the same inputs on the same machine. Run release-1.0 then
+       ran ``make`` from an empty ``build/`` at commit 990b9aa (4 threads to
+       global routing, 8 after): its final DEF, netlists and GDS equal
+       route-seventh's byte for byte, with the detailed route at 94.2 minutes
+       and 48.7 GB. Closed.
+     - ``runs/route-fourth.rst``, ``runs/route-sixth.rst``,
+       ``runs/release-1.0.rst``
    * - C9
      - Found in route-fifth: sign-off read 474 hold misses in the ``shift``
        mode at SS (worst -245.8 ps, 530 at FF), all from the FIFO entries
