@@ -136,7 +136,7 @@ release: gds views pictures check-views
 	CHECK_DB=build/flow/6_final.odb $(OPENROAD) -no_init -threads $(THREADS) -exit flow/check_columns.tcl
 	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/report_signoff.tcl
 	$(MAKE) scan-shift four-state
-	signoff run $(CONFIG) -j $(THREADS) --release --record
+	signoff run $(CONFIG) -j $(THREADS) --release
 
 clean:
 	rm -rf build/*

@@ -136,7 +136,7 @@ Other targets:
 | `make scan-shift` | shifts a pattern through every scan chain of `build/flow/6_final.v` (or `NETLIST=...`) in Verilator |
 | `make report-signoff` | utilization, SLVT share and clock arrival by domain of the final database |
 | `make signoff` | builds to GDS and the views, runs the view checks, the column check, the figure report, the scan shift and four-state simulations, and then the whole sign-off run with `--record` |
-| `make release` | the same with `signoff run --release`, which compares its figures with `runs/signoff.csv` |
+| `make release` | the same with `signoff run --release`, which records nothing and compares its figures with `runs/signoff.csv` |
 
 `build/` holds every result and is never committed.
 
