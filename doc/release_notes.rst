@@ -18,8 +18,14 @@ What is released
 - Run release-1.0 rebuilt that layout from an empty ``build/`` with ``make``
   (4 threads to global routing, 8 after): its final DEF, netlists and GDS are
   byte for byte those of route-seventh, and its views are the committed ones.
-- The release run, ``signoff run --release`` from a clean checkout of the
-  release commit, is recorded in ``runs/release-1.0.rst``.
+- The release run, ``signoff run --release`` from a clean checkout of commit
+  9dfab29, ended with SIGNOFF PASS: 30 checks passed, with lock, rebuilt and
+  record among them; frozen, antenna, levels and faults not applicable. Its
+  figures equal route-seventh's. It is recorded in ``runs/release-1.0.rst``.
+- Nothing is open in ``signoff/pending``. The weaknesses that the integration
+  notes list (hold +3.2 ps at FF, ``core_clk`` skew 120.5 ps against a 90 ps
+  aim, port registers 25 ps after the mean, typical-only SRAM models) stand
+  within the limits.
 
 Views
 ^^^^^
@@ -159,6 +165,9 @@ reason given.
      - Measured before, the late clock-to-output arcs lay up to 14 ps above
        flat timing and the view timing check failed on 141 arcs (run
        release-1.0); the same database now gives the same GDS bytes.
+   * - 9dfab29
+     - ``make release`` runs ``signoff run --release`` without ``--record``.
+     - The command refuses ``--record`` with ``--release``.
    * - 26f4072, db06e3c, 7e9b15f, 144e83e, b8ae34f, 347aa2d, c001566, 7d9baf5
      - Records of runs route-third to route-seventh, review cases, README.
      - Each run that decided something is recorded.

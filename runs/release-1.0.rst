@@ -53,7 +53,43 @@ themselves did not change.
 The committed views in ``views/`` are those of ``make views`` at commit
 986e2e4; their checksums are in ``doc/release_notes.rst``.
 
+The view checks passed at commit 986e2e4's views, within ``make release``::
+
+    check_view_timing: PASS, 1108 arcs compared at SS and FF, 0 outside 2 ps or 2%
+    check_view_timing: FAIL, 1108 arcs compared at SS and FF, 144 outside 2 ps or 2%
+    check_view_abstract: PASS, 291 LEF pins against 291 netlist ports, 383 pin rectangles on the GDS, 0 misses
+    MISS pin tick: M4 rectangle (1041648,354912;1041984,355008) lies on no M4 pin shape of the GDS
+    emulator_top: PASS, 4292 port checks timed at SS and FF, 0 misses
+
+The second and fourth lines are the bad inputs, which must fail: the fast view
+written with both corners loaded (its late clock-to-output arcs about 220 ps
+over flat timing) and the abstract with ``tick`` moved 1.08 um.
+
 Release run
 -----------
 
-To be recorded from the release commit.
+The first ``make release`` (commit e7c4ad7) passed the view checks, the scan
+shift (8 chains passed) and the four-state simulation, and then stopped at
+sign-off with ``SIGNOFF ERROR: CI and releases compare figures with the record;
+write it in a run of your own``: the target passed ``--record`` with
+``--release``. Commit 9dfab29 drops ``--record``. ``make release`` at 9dfab29
+passed the same steps again on the same build; its sign-off step was stopped,
+because that checkout did not sit beside the locked limits and the lock check
+was not applicable. A clean checkout of 9dfab29 beside them, with the same
+build, then ran ``signoff run signoff/ray_engine.toml -j 8 --release``
+(21:45 to 22:16 UTC)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      9 of 9 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 730 s
+    PASS  lvs          7 of 7 items passed, 739 s
+    PASS  drc          3 of 3 items passed, 1165 s
+    PASS  routing      6 of 6 items passed, 1836 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_update_cycles=1093 synth_cells=1.1779e+05 die_area_um2=46139 core_area_um2=44267 cell_area_um2=18405 wire_length_um=7.748e+05 power_mw=106.67 period_ns=0.9042 setup_slack_ns=0.026121 hold_slack_ns=0.003234 timed_endpoints=71200 exceptions=38 excepted_endpoints=2004 max_delays_ns=13.404
+    SIGNOFF PASS ray_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every figure equals route-seventh's. A release run may not write
+``runs/signoff.csv`` (the command refuses ``--record`` with ``--release``), so
+the file stays as route-seventh's ``make signoff`` wrote it at commit 5a128b0,
+and the release run's ``record`` check holds its 16 figures within 2% of it.

@@ -144,6 +144,15 @@ blank until the design is routed.
      -
      -
      - 117,799 synthesized cells; 56.02% of 256.176 x 172.800 um
+   * - release-1.0
+     - 990b9aa, 9dfab29
+     - synthesis to views from an empty build/, same final DEF as route-seventh; view checks; signoff run --release
+     - +26.1 (sign-off, final)
+     - 0
+     - +9.4 (SS), +3.2 (FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 60.72% of 256.176 x 172.800 um
    * - route-seventh
      - 5a128b0
      - ECO at both corners on route-sixth's routed database; 107 Vt swaps; SIGNOFF PASS
@@ -199,6 +208,7 @@ The records:
 - :doc:`route-fourth`
 - :doc:`route-fifth`
 - :doc:`route-sixth`
+- :doc:`release-1.0`
 - :doc:`route-seventh`
 
 The pictures (``place*.png``) are drawn from the placed database by the

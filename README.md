@@ -81,9 +81,12 @@ with the views' checksums and the changes since the RTL freeze, are in
   timing, the LEF against the netlist and the GDS, and times four engines
   from the views alone; each check is also run on a bad input that must fail.
   `make check` times the four-engine top on the committed views.
-- **Release run:** `make release` runs `signoff run --release` after the view
-  checks, from a clean checkout of the release commit; its verdict is in the
-  run's record.
+- **Release run:** `signoff run --release` from a clean checkout of commit
+  9dfab29 ended with SIGNOFF PASS (30 passed, lock, rebuilt and record among
+  them; frozen, antenna, levels and faults not applicable), with every figure
+  equal to route-seventh's. `make release` runs it after the view checks. A
+  release run may not write `runs/signoff.csv`, which stays as route-seventh
+  wrote it; the release run's record check holds its figures to it.
 
 Open, with the review cases in [doc/design_review.rst](doc/design_review.rst):
 
