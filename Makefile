@@ -4,7 +4,7 @@ THREADS ?= 4
 CONFIG := signoff/ray_engine.toml
 PYTHON ?= python3
 
-.PHONY: all clock-levels own-checks signoff-record final-columns final-spares final-scan-shift check test-model test-sram-models four-state scan-shift cases check-cases bench lint function mutants coverage early check-floorplan signoff release check-top check-views check-view-sdc copy-views view-tables decap-capacitance allocator-order clean
+.PHONY: all clock-levels own-checks signoff-record final-columns final-spares final-scan-shift check test-model test-sram-models four-state scan-shift cases check-cases bench lint function mutants coverage early check-floorplan signoff release check-top check-views check-view-sdc copy-views view-tables decap-capacitance allocator-order check-eco-markers clean
 
 all: check
 
@@ -210,6 +210,16 @@ check-views: views gds view-parasitics check-view-sdc scan-view
 	$(PYTHON) tests/top/emulator_top.py --views build/flow/views --out $(VIEW_CHECK)/top
 
 # Release run: the whole sign-off with the release bars, after the view checks
+# Check the sorting of the ECO route's markers on good and bad inputs
+check-eco-markers:
+	$(PYTHON) flow/eco_markers.py --report tests/eco/markers.rpt --nets tests/eco/nets.txt --cells tests/eco/cells.txt
+	@for bad in "nets_bad.txt cells.txt" "nets.txt cells_bad.txt"; do set -- $$bad; \
+		$(PYTHON) flow/eco_markers.py --report tests/eco/markers.rpt --nets tests/eco/$$1 --cells tests/eco/$$2; \
+		test $$? -eq 1 || { echo "check-eco-markers: $$1 and $$2 did not fail"; exit 1; }; done
+	@$(PYTHON) flow/eco_markers.py --report tests/eco/unreadable.rpt --nets tests/eco/nets.txt --cells tests/eco/cells.txt; \
+		test $$? -eq 2 || { echo "check-eco-markers: an unreadable report did not stop the check"; exit 1; }
+	@echo "check-eco-markers: the good inputs pass, both bad inputs fail and the unreadable report stops"
+
 release: own-checks
 	signoff run $(CONFIG) -j $(THREADS) --release
 

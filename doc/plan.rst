@@ -419,15 +419,26 @@ requested change of function. It works on the routed database with sign-off's pa
 both corners. Hold misses are first mended by Vt swaps, which move no cell and
 change no wire, in the ``func`` mode and then in the ``shift`` mode. An
 endpoint that the swaps leave under 6 ps of hold gets a delay cell (HB1 to
-HB4) by ``insert_buffer`` on its data pin, placed beside the pin. Plain
-fillers near the new cells are removed first, and decap only where no filler
-space is left within 5 um. Every other cell is locked while the new cells are
+HB4) by ``insert_buffer`` on its data pin, placed beside the pin. The
+plain fillers are removed first, and the decap within 3 um and one row of each
+new cell. Every other cell is locked while the new cells are
 legalized, and the nets whose pins changed lose their wires and are routed
 again inside an incremental global route and a detailed route.
 
+The ``scan_in`` paths start at the top level, whose own clock tree adds skew
+between the scan source and the first flop of each chain, so the ECO takes them
+to 10 ps of hold rather than 6 ps.
+
 The detailed route of an ECO can stop with DRT-1231 on a pin that the ECO did
 not touch. The route then runs again with that pin's net stripped of its wires
-too, up to three times. The stage reports the cells and nets that it changed,
+too, up to three times. Read back from the database, the wires of the clock
+tree's double-spaced nets break their own rule in the router's eyes, at pin
+vias and next to the rails, and the router cannot clear those markers. The ECO
+route therefore lifts the non-default rules while it runs (no ECO net carries
+one) and sets them again afterwards. It stops after at most eight passes
+beyond the first, and fails on any marker that names an ECO net or cell or
+lies within 5 um of an ECO cell. The rest of the layout is judged by
+sign-off's DRC. The stage reports the cells and nets that it changed,
 its time and memory, and setup and hold before and after on sign-off's
 parasitics. The aim is at least 5 ps of hold at sign-off at every corner in
 both modes, the ``scan_in`` paths included, and 20 ps of setup at SS.

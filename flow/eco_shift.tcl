@@ -78,7 +78,11 @@ proc scan_in_cells {port} {
     }
     return [lreverse $cells]
 }
-set hold_margin [setting ECO_SCAN_IN_HOLD_MARGIN [setting ECO_SWAP_HOLD_MARGIN 6.0]]
+# Take the scan_in paths to 10 ps of hold
+# These paths start at the top level, whose own clock tree adds skew between the
+# scan source and the chain's first flop, so they keep 5 ps over the block's
+# hold aim of 5 ps.
+set hold_margin [setting ECO_SCAN_IN_HOLD_MARGIN 10.0]
 set swaps {}
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]

@@ -24,7 +24,7 @@ CTS_INPUTS = flow/settings.tcl flow/cts.tcl flow/clock_slew.tcl flow/clock_leave
 GRT_INPUTS = flow/settings.tcl flow/corners.tcl flow/grt.tcl flow/clock_slew.tcl flow/port_buffers.tcl flow/port_clocks.tcl $(FUNC_SDC)
 ROUTE_INPUTS = flow/settings.tcl flow/route.tcl flow/route_env.mk
 ECO_INPUTS = flow/settings.tcl flow/corners.tcl flow/clock_slew.tcl flow/extract.tcl flow/eco.tcl flow/hold_vt_swap.tcl flow/port_buffers.tcl \
-	flow/port_clocks.tcl $(FUNC_SDC) flow/eco_shift.tcl flow/shift_hold.sdc $(SHIFT_SDC) flow/eco_route.tcl flow/eco_route.sh flow/route_env.mk
+	flow/port_clocks.tcl $(FUNC_SDC) flow/eco_shift.tcl flow/shift_hold.sdc $(SHIFT_SDC) flow/eco_route.tcl flow/eco_route.sh flow/eco_markers.py flow/route_env.mk
 FINAL_INPUTS = flow/settings.tcl flow/corners.tcl flow/final.tcl $(FUNC_SDC)
 GDS_INPUTS = flow/gds.py
 PLACE_INPUTS = flow/settings.tcl flow/place.tcl flow/spare_cells.tcl flow/layout_image.py $(FUNC_SDC) \

@@ -21,6 +21,8 @@ C: spares on buffers of their own, a        147.2 ps   376.3 ps   2,053      7  
    widening single move skipped
 D: as C, moves over 55 ps of slew undone    166.6 ps   390.5 ps   2,225      0          54.8 ps
 E: as A, with D's balancing                 194.3 ps   392.9 ps   1,881      0          54.8 ps
+F: as D, a tap's driver upsized up to       174.4 ps   391.1 ps   1,973      0          54.8 ps
+   BUFx24 before a move is undone for slew
 ==========================================  =========  =========  =========  =========  =============
 
 In A the tree builder made leaves of their own for the spare flops across the
@@ -42,3 +44,16 @@ get a buffer of its own on that tap rather than stay where it is. E gives A D's
 balancing (``SPARE_CLOCKS=tree`` in the tree stage): its spread stays wider
 than D's, but it needs the fewest hold cells, 27 fewer than route-eighth, so
 the choice between D and E waits for a routed sign-off of each.
+
+F tried the step that D's result pointed to, in a form that needs no new cell:
+before a move is undone for slew, the driver of its tap is upsized (BUFx8 to
+BUFx12f, BUFx16f and BUFx24) until the tap's pins read 55 ps or less. Seven
+drivers were upsized in the first six passes, but the first pass of 27 moves
+widened the spread and was undone, and the passes after the sixth narrowed
+nothing. The spread stayed at 174.4 ps, 7.8 ps wider than D's, with 1,973 hold
+cells and +8.2 ps of setup after the stage's repair (E: +17.6 ps). Each
+upsize retimes the block, so the balancing and delay stages took 76 min against E's 25. The
+flow keeps D. The late end of the spread is set by the ``u_endpoints`` clock
+gates of 288 and 384 registers, whose own subtrees are deeper than the free
+tree below any tap that reaches them, and no move of a gate's input shortens
+that.

@@ -1,0 +1,2 @@
+eco_hold_net_0
+_081566_
