@@ -11,7 +11,7 @@ all: check
 include flow/flow.mk
 
 # Check everything that CI runs
-check: test-model test-sram-models four-state check-cases lint function mutants coverage place early check-floorplan check-columns check-top
+check: test-model test-sram-models four-state check-cases lint function mutants coverage place early check-floorplan check-columns check-top check-eco-markers
 
 # Test the reference model
 test-model:

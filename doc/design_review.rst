@@ -513,14 +513,18 @@ they go to mask. Cases E0 to E6 were entered.
        inside an incremental global route, and a detailed route in a session
        of its own that strips a net named by DRT-1231 and runs again, up to
        four attempts.
-     - run eco-buffer: 9 delay cells on 5 ``scan_in`` paths of route-ninth's
-       routed database, forced by a 60 ps margin, legalized within 1.9 um;
-       its detailed route swept the whole die (474, then 452 violations) and
-       was stopped. Open.
+     - run eco-route: on route-ninth's routed database, with a forced 60 ps
+       margin, 9 delay cells on 5 ``scan_in`` paths and 14 nets routed in
+       41.5 min at a 36.9 GB peak, 0 markers; sign-off's DRC and routing
+       checks pass, and its slack after it reads +28.8 ps setup and +6.1 ps hold, the ``scan_in`` paths at 68.4 ps.
+       The router's own markers on the read-back clock wires (451 on the
+       unchanged database) had kept it from converging (run eco-buffer); the
+       route now lifts the non-default rules while it runs.
    * - E4
      - Hold in the ``shift`` mode was +0.7 ps at FF (H5).
      - high
-     - E3 on the ``scan_in`` paths, with 6 ps of margin in the flow.
+     - Vt swaps to 6 ps on every hold path, and E3 on the ``scan_in``
+       paths, which the flow takes to 10 ps.
      - sign-off of run route-ninth: +6.1 ps at FF in both modes, with Vt
        swaps alone (the ``scan_in`` paths had 25.1 ps)
    * - E5
@@ -599,9 +603,11 @@ plan. Cases S1 to S10 were entered.
        look passed.
      - high
      - Each attempt starts from the saved edit database, stripped nets are
-       routed globally again, the stage fails after four attempts or with any
-       marker, and sign-off extracts the result afresh.
-     - ECO stage of run route-ninth
+       routed globally again, and the stage fails after four attempts, or on
+       any marker that names an ECO net or cell or lies within 5 um of an ECO
+       cell. Sign-off extracts the result afresh and its DRC reads the whole
+       layout.
+     - ECO stage of run eco-route; ``make check-eco-markers``
    * - S7
      - A hold fix can cost setup or the other mode's hold, and a single delay
        cell may fall short.

@@ -282,6 +282,8 @@ The records:
 - :doc:`route-repeat`
 - :doc:`route-ninth`
 - :doc:`eco-buffer`
+- :doc:`eco-route`
+
 
 The pictures (``place*.png``) are drawn from the placed database by the
 picture step of ``flow/place.tcl`` with ``flow/layout_image.py``: each cell in

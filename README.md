@@ -79,11 +79,14 @@ release that rebuilds exactly:
   plan from an estimate of the charge above the mean current.
 - **Buffered ECO:** delay cells on the paths that Vt swaps leave short, an
   incremental global route, and a detailed route in a session of its own that
-  strips a net named by DRT-1231 and tries again. The edits work on the
-  routed block (run eco-buffer: 9 delay cells on 5 `scan_in` paths), but
-  their detailed route swept the whole die and did not converge (474, then
-  452 violations), so it stays open (record
-  [runs/eco-buffer.rst](runs/eco-buffer.rst)).
+  strips a net named by DRT-1231 and tries again. Read back from the
+  database, the clock tree's double-spaced wires gave the router markers that
+  it could not clear, so it swept the whole die without end (run
+  eco-buffer). The ECO route now lifts those rules while it runs and fails
+  only on markers of its own nets and cells. On route-ninth's routed block,
+  with a forced 60 ps margin, 9 delay cells on 5 `scan_in` paths routed with
+  0 markers in 41.5 min at 36.9 GB, and sign-off's slack afterwards read
+  +28.8 ps setup and +6.1 ps hold (record [runs/eco-route.rst](runs/eco-route.rst)).
 - **Scan chain view:** `views/ray_engine_scan.def` (DEF SCANCHAINS) and a table
   of every element with its clock and edge, checked against the final netlist
   in `make check-views`.
@@ -229,8 +232,9 @@ checks that the committed cases equal their generator's output, lints the RTL,
 runs `signoff run --only lock,design,bench`, the mutants and coverage, runs the
 flow through placement and scan stitching, `signoff run --early` on the
 stitched database, the floorplan check and the register-column check, and
-times four engines port to port from the committed views (`make check-top`).
-Other targets:
+times four engines port to port from the committed views (`make check-top`),
+and checks the sorting of the ECO route's markers on good and bad inputs
+(`make check-eco-markers`). Other targets:
 
 | Target | Does |
 |---|---|
@@ -245,6 +249,7 @@ Other targets:
 | `make check-spares`, `make final-spares` | the distance from every cell and register to the nearest full spare group, on the placed or the final database; `final-spares` also runs it without the south row of groups, which must fail |
 | `make spare-map`, `make scan-view` | the spare map and the scan chain view (DEF scan chains and a table of elements) of the final database, into `build/flow/views` |
 | `make check-route-repeat` | routes the global-route database a second time and compares the router's violation counts step by step and the routed DEF with the route stage's; `ROUTE_ITERATIONS=N` compares two partial routes instead |
+| `make check-eco-markers` | sorts a sample of router markers into the ECO's own and the rest (`flow/eco_markers.py`); a marker on an ECO net, one beside an ECO cell and an unreadable report must each fail |
 | `make allocator-order` | hashes the address order that glibc, jemalloc and the route's jemalloc setting give after pauses of 0 to 12 s |
 | `make decap-capacitance` | the decap cells' capacitance and leakage in ngspice, from the kit's cell netlists and models |
 | `make report-signoff` | utilization, SLVT share and clock arrival by domain of the final database |
