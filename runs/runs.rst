@@ -252,6 +252,24 @@ blank until the design is routed.
      - 0
      - 0 router markers, DRC and LVS pass
      - 59.62% of 256.176 x 172.800 um
+   * - eco-route
+     - 3571c6b
+     - buffered ECO forced at 60 ps on route-ninth's routed database, rules lifted in the ECO route
+     - +28.8 (sign-off, final)
+     - 0
+     - +12.3 (SS), +6.1 (FF)
+     - 0
+     - 0 router markers, DRC passes (LVS not run)
+     - 59.62% of 256.176 x 172.800 um
+   * - route-tenth
+     - 3571c6b
+     - tree D of tree-spares from route-ninth's stitched database; SIGNOFF FAIL on rebuilt only
+     - +6.1 (sign-off, final)
+     - 0
+     - +6.0 (SS), +5.2 (TT), +6.0 (FF), both modes
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 59.63% of 256.176 x 172.800 um
 
 The records:
 
@@ -283,6 +301,7 @@ The records:
 - :doc:`route-ninth`
 - :doc:`eco-buffer`
 - :doc:`eco-route`
+- :doc:`route-tenth`
 
 
 The pictures (``place*.png``) are drawn from the placed database by the

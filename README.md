@@ -91,16 +91,16 @@ release that rebuilds exactly:
   of every element with its clock and edge, checked against the final netlist
   in `make check-views`.
 
-Run route-ninth, the trial layout of these changes, signed off but for two
-checks (28 passed): `clocks`, with 88.1 ps of slew on the spare flops of one
-FIFO leaf, and `rebuilt`, since its views are not committed. Setup is
-+28.8 ps at SS and hold +6.1 ps at FF in both modes, DRC and LVS are clean,
-and the route took 94.6 min at 37.2 GB (record
-[runs/route-ninth.rst](runs/route-ninth.rst)). The flow has since changed how
-the spare flops hang on the tree (run tree-spares), which clears that slew at
-the tree stage; its `core_clk` skew at SS (133.0 ps routed in route-ninth,
-aim 90 ps) and mean (355.4 ps, aim 350 ps) still need work before the
-release build from an empty `build/`.
+Run route-tenth routed the flow's present tree (variant D of run tree-spares)
+on route-ninth's stitched database and signed off but for `rebuilt` (28
+passed), since `views/` still holds release 1.1's views. Clock pin slew is
+50.8 ps at TT, hold +5.2 ps or more at every corner in both modes, DRC and LVS
+are clean, and the route took 94.0 min at 37.3 GB (record
+[runs/route-tenth.rst](runs/route-tenth.rst)). Three aims are still missed:
+setup at SS is +6.1 ps against 20 ps, because the tree clocks the launch of
+the `u_geometry` link path 90 ps after its capture, and the `core_clk` mean
+(358.8 ps, aim 350 ps) and skew (104.0 ps, aim 90 ps). The release build from
+an empty `build/` waits for a tree step that weighs those gate-to-gate paths.
 
 ## Release 1.1
 
