@@ -425,6 +425,12 @@ new cell. Every other cell is locked while the new cells are
 legalized, and the nets whose pins changed lose their wires and are routed
 again inside an incremental global route and a detailed route.
 
+Setup under 22 ps at SS is recovered by Vt swaps too. On each such path a
+delay cell that hold repair left takes the next faster flavour first, where its
+own hold keeps 6 ps. A path with no such cell gets its logic cell of the
+largest gain swapped instead, with the same hold floor. Registers are left out,
+since their paths to the next scan input are timed only in the ``shift`` mode.
+
 The ``scan_in`` paths start at the top level, whose own clock tree adds skew
 between the scan source and the first flop of each chain, so the ECO takes them
 to 10 ps of hold rather than 6 ps.

@@ -94,7 +94,7 @@ foreach scene {fast slow fast} {
 # short at FF and long at SS, and hold repair pads both with one delay cell: the
 # worst setup path at global route carried two HB4xp67 of 99 and 105 ps whose
 # hold paths had 42 and 54 ps to spare (run route-eighth).
-set setup_swaps [vt_swap_setup $setup_target $swap_margin 10]
+set setup_swaps [vt_swap_setup $setup_target $swap_margin 20]
 set channel [open $flow_dir/5_3_eco_swaps.rpt w]
 puts $channel "# Vt swaps of the ECO stage (flow/hold_vt_swap.tcl): instance, old master, new master, endpoint"
 puts $channel "# hold margin $swap_margin ps, setup floor $swap_floor ps, [llength $swaps] swaps for hold"

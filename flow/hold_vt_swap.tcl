@@ -114,12 +114,19 @@ proc vt_cell_hold_slack {inst} {
     return $worst
 }
 
-# Recover setup by swapping hold cells to a faster flavour
+# Recover setup by swapping cells to a faster flavour
 # Hold repair pads a register's output for its shortest load, and the pad then
 # sits on that register's longest path too. Where the short path has hold to
 # spare, the pad's delay cell takes the next faster flavour, provided the hold
-# slack on each of its pins stays at or above the floor. Returns a list of
-# {instance from to endpoint}.
+# slack on each of its pins stays at or above the floor. Where a path has no
+# such pad, or its pads cannot swap, the logic cells of the path are tried: the
+# one whose swap gains the endpoint most takes the next faster flavour, with
+# the same hold floor. Tree D clocks u_geometry.link_4[0] 90 ps after the
+# u_geometry.out_rx_x registers that it feeds, and the HB cells alone left
+# those five endpoints at +6.1 to +21.3 ps of setup (run route-tenth).
+# Registers are left out: their Q to SI paths are timed in the shift mode only,
+# which this session does not load. Returns a list of {instance from to
+# endpoint}.
 proc vt_swap_setup {setup_margin hold_floor max_rounds} {
     set swaps {}
     for {set round 1} {$round <= $max_rounds} {incr round} {
@@ -133,6 +140,7 @@ proc vt_swap_setup {setup_margin hold_floor max_rounds} {
             lassign $item endpoint cells
             set slack [get_property [get_pins $endpoint] slack_max]
             if {$slack ne "" && $slack >= $setup_margin} continue
+            set swapped 0
             foreach inst $cells {
                 set master [get_property [get_cells $inst] ref_name]
                 if {![string match HB* $master]} continue
@@ -145,8 +153,34 @@ proc vt_swap_setup {setup_margin hold_floor max_rounds} {
                 }
                 lappend swaps [list $inst $master $target $endpoint]
                 incr round_swaps
+                set swapped 1
                 break
             }
+            if {$swapped} continue
+            # The logic cell whose swap gains the endpoint most
+            set best ""
+            set best_slack $slack
+            foreach inst $cells {
+                set master [get_property [get_cells $inst] ref_name]
+                if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} continue
+                if {[string match HB* $master]} continue
+                set target [vt_faster_master $master]
+                if {$target eq ""} continue
+                replace_cell $inst $target
+                set trial [get_property [get_pins $endpoint] slack_max]
+                set hold [vt_cell_hold_slack $inst]
+                replace_cell $inst $master
+                if {$trial eq "" || $hold < $hold_floor} continue
+                if {$trial > $best_slack + 0.1} {
+                    set best [list $inst $master $target]
+                    set best_slack $trial
+                }
+            }
+            if {$best eq ""} continue
+            lassign $best inst master target
+            replace_cell $inst $target
+            lappend swaps [list $inst $master $target $endpoint]
+            incr round_swaps
         }
         progress "Setup swap round $round: [llength $work] endpoints under $setup_margin ps, $round_swaps swaps"
         if {[llength $work] == 0 || $round_swaps == 0} break
