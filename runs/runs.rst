@@ -271,6 +271,16 @@ blank until the design is routed.
      - 0 router markers, DRC and LVS pass
      - 59.63% of 256.176 x 172.800 um
 
+   * - eco-setup
+     - 9182503
+     - route-tenth's routed database, ECO with setup swaps on logic cells; SIGNOFF FAIL on rebuilt only
+     - +24.3 (sign-off, final)
+     - 0
+     - +6.0 (SS), +5.2 (TT), +6.0 (FF), both modes
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 59.63% of 256.176 x 172.800 um
+
 The records:
 
 - :doc:`synth-first`
@@ -302,6 +312,7 @@ The records:
 - :doc:`eco-buffer`
 - :doc:`eco-route`
 - :doc:`route-tenth`
+- :doc:`eco-setup`
 
 
 The pictures (``place*.png``) are drawn from the placed database by the
