@@ -317,15 +317,19 @@ The records:
 
 The pictures (``place*.png``) are drawn from the placed database by the
 picture step of ``flow/place.tcl`` with ``flow/layout_image.py``: each cell in
-the colour of its unit and the macros in dark grey. ``place.png`` is from run
-place-n10. ``route.png`` is drawn from the final database of run route-eighth
-by ``flow/route_picture.tcl`` and ``flow/route_picture.py``: cells coloured by
-unit (gates numbered by synthesis take the unit of their nearest named
-neighbour and are drawn lighter), the scripted register columns dark, the M8
-and M9 straps light blue under the cells, and the worst setup path at SS on
-the extracted parasitics (+26.2 ps, ``u_geometry.link_4[0]`` to
-``u_geometry.out_tx_x[23]``). ``congestion.png`` is the global-route usage of
-run route-eighth over M2 to M7 in 2.7 um tiles, drawn by
-``flow/congestion_picture.tcl`` and ``flow/congestion_picture.py``.
+the colour of its unit and the macros in dark grey. ``place.png``,
+``route.png``, ``congestion.png`` and ``spares.png`` are from run release-1.2.
+``route.png`` is drawn from its final database by ``flow/route_picture.tcl``
+and ``flow/route_picture.py``: cells coloured by unit (gates numbered by
+synthesis take the unit of their nearest named neighbour and are drawn
+lighter), the scripted register columns dark, the M8 and M9 straps light blue
+under the cells, and the worst setup path at SS on the extracted parasitics
+(+24.3 ps, ``u_geometry.link_4[0]`` to ``u_geometry.out_rx_x[33]``).
+``congestion.png`` is the global-route usage over M2 to M7 in 2.7 um tiles,
+drawn by ``flow/congestion_picture.tcl`` and ``flow/congestion_picture.py``.
+``spares.png`` is drawn by ``flow/spare_map.tcl``: the 90 spare groups on the
+placed cells, red for groups whose flops are both on ``core_clk`` and violet
+for groups with one flop on each clock (no group has both on ``fabric_clk``),
+the macros dark grey.
 ``place_units_n10.png`` from place-units, ``place_columns_n12.png``
 from place-columns and ``place_baseline_n12.png`` from place-baseline.

@@ -30,12 +30,12 @@ set_timing_derate -late -cell_delay 1.10 $macros
 
 # Port budgets from the clock pins
 # The budgets count from the block's mean register arrival, which at FF is
-# 103.93 ps for fabric_clk and 229.30 ps for core_clk. Sign-off times them from
+# 106.30 ps for fabric_clk and 221.86 ps for core_clk. Sign-off times them from
 # the register nearest that mean. The delays below are the budgets with that
 # register's clock arrival added to each input delay and taken from each output
 # delay, the late arrival for -max and the early one for -min:
-#   fabric_clk   96.42 ps early,  109.76 ps late at u_resets.u_fabric_pin.stage1$_DFF_P_/CLK
-#   core_clk    214.88 ps early,  243.79 ps late at u_geometry.ray_address[6]$_DFF_P_/CLK
+#   fabric_clk   99.69 ps early,  113.24 ps late at u_fifo.write_binary[1]$_SDFFE_PP0P_/CLK
+#   core_clk    207.50 ps early,  236.20 ps late at spare_13_sdfh_0/CLK
 # The arrivals are those of the built tree, so the clocks are propagated.
 set_propagated_clock [all_clocks]
 
@@ -44,36 +44,36 @@ set_propagated_clock [all_clocks]
 # scan flops, whose paths stay timed with scan_en high, and the outputs follow the
 # shifting flops, so both are timed as in the functional mode.
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock fabric_clk -max 1209.76 $stream_inputs
-set_input_delay -clock fabric_clk -min 96.42 $stream_inputs
+set_input_delay -clock fabric_clk -max 1213.24 $stream_inputs
+set_input_delay -clock fabric_clk -min 99.69 $stream_inputs
 set core_inputs [get_ports {m_axis_tready tick}]
-set_input_delay -clock core_clk -max 603.79 $core_inputs
-set_input_delay -clock core_clk -min 214.88 $core_inputs
-set_output_delay -clock fabric_clk -max 990.24 [get_ports s_axis_tready]
-set_output_delay -clock fabric_clk -min -96.42 [get_ports s_axis_tready]
+set_input_delay -clock core_clk -max 596.20 $core_inputs
+set_input_delay -clock core_clk -min 207.50 $core_inputs
+set_output_delay -clock fabric_clk -max 986.76 [get_ports s_axis_tready]
+set_output_delay -clock fabric_clk -min -99.69 [get_ports s_axis_tready]
 set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
-set_output_delay -clock core_clk -max 116.21 $core_outputs
-set_output_delay -clock core_clk -min -214.88 $core_outputs
+set_output_delay -clock core_clk -max 123.80 $core_outputs
+set_output_delay -clock core_clk -min -207.50 $core_outputs
 
 # Scan ports
 # The chains are stitched after synthesis and may run in either domain, so each scan port is timed against both clocks.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -clock core_clk -max 2743.79 $scan_inputs
-set_input_delay -clock core_clk -min 214.88 $scan_inputs
-set_input_delay -clock fabric_clk -max 2609.76 -add_delay $scan_inputs
-set_input_delay -clock fabric_clk -min 96.42 -add_delay $scan_inputs
-set_output_delay -clock core_clk -max 2256.21 $scan_outputs
-set_output_delay -clock core_clk -min -214.88 $scan_outputs
-set_output_delay -clock fabric_clk -max 2390.24 -add_delay $scan_outputs
-set_output_delay -clock fabric_clk -min -96.42 -add_delay $scan_outputs
+set_input_delay -clock core_clk -max 2736.20 $scan_inputs
+set_input_delay -clock core_clk -min 207.50 $scan_inputs
+set_input_delay -clock fabric_clk -max 2613.24 -add_delay $scan_inputs
+set_input_delay -clock fabric_clk -min 99.69 -add_delay $scan_inputs
+set_output_delay -clock core_clk -max 2263.80 $scan_outputs
+set_output_delay -clock core_clk -min -207.50 $scan_outputs
+set_output_delay -clock fabric_clk -max 2386.76 -add_delay $scan_outputs
+set_output_delay -clock fabric_clk -min -99.69 -add_delay $scan_outputs
 
 # Reset pins
 # The pins get a zero arrival on their own clock only so that their bounded paths count as constrained.
-set_input_delay -clock core_clk -max 243.79 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 214.88 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk -max 109.76 [get_ports fabric_rst_n]
-set_input_delay -clock fabric_clk -min 96.42 [get_ports fabric_rst_n]
+set_input_delay -clock core_clk -max 236.20 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 207.50 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 113.24 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 99.69 [get_ports fabric_rst_n]
 # core_rst_n is asynchronous and reaches only the first stage of its synchronizer. Bound the wire to one core period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_resets.u_core_pin.stage1*/D]
 # The synchronizer takes core_rst_n at any phase, so the pin has no hold requirement.

@@ -30,12 +30,12 @@ set_timing_derate -late -cell_delay 1.10 $macros
 
 # Port budgets from the clock pins
 # The budgets count from the block's mean register arrival, which at SS is
-# 178.90 ps for fabric_clk and 351.55 ps for core_clk. Sign-off times them from
+# 181.80 ps for fabric_clk and 349.76 ps for core_clk. Sign-off times them from
 # the register nearest that mean. The delays below are the budgets with that
 # register's clock arrival added to each input delay and taken from each output
 # delay, the late arrival for -max and the early one for -min:
-#   fabric_clk  165.80 ps early,  190.53 ps late at u_resets.u_fabric_pin.stage1$_DFF_P_/CLK
-#   core_clk    325.83 ps early,  371.28 ps late at u_output.read_address[4]$_SDFFE_PP0P_/CLK
+#   fabric_clk  169.40 ps early,  194.51 ps late at u_resets.packet_request$_SDFFE_PP1P_/CLK
+#   core_clk    326.38 ps early,  372.95 ps late at u_sequencer.sweep_address[6]$_SDFFE_PP0P_/CLK
 # The arrivals are those of the built tree, so the clocks are propagated.
 set_propagated_clock [all_clocks]
 
@@ -44,36 +44,36 @@ set_propagated_clock [all_clocks]
 # scan flops, whose paths stay timed with scan_en high, and the outputs follow the
 # shifting flops, so both are timed as in the functional mode.
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock fabric_clk -max 1290.53 $stream_inputs
-set_input_delay -clock fabric_clk -min 165.80 $stream_inputs
+set_input_delay -clock fabric_clk -max 1294.51 $stream_inputs
+set_input_delay -clock fabric_clk -min 169.40 $stream_inputs
 set core_inputs [get_ports {m_axis_tready tick}]
-set_input_delay -clock core_clk -max 731.28 $core_inputs
-set_input_delay -clock core_clk -min 325.83 $core_inputs
-set_output_delay -clock fabric_clk -max 909.47 [get_ports s_axis_tready]
-set_output_delay -clock fabric_clk -min -165.80 [get_ports s_axis_tready]
+set_input_delay -clock core_clk -max 732.95 $core_inputs
+set_input_delay -clock core_clk -min 326.38 $core_inputs
+set_output_delay -clock fabric_clk -max 905.49 [get_ports s_axis_tready]
+set_output_delay -clock fabric_clk -min -169.40 [get_ports s_axis_tready]
 set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
-set_output_delay -clock core_clk -max -11.28 $core_outputs
-set_output_delay -clock core_clk -min -325.83 $core_outputs
+set_output_delay -clock core_clk -max -12.95 $core_outputs
+set_output_delay -clock core_clk -min -326.38 $core_outputs
 
 # Scan ports
 # The chains are stitched after synthesis and may run in either domain, so each scan port is timed against both clocks.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -clock core_clk -max 2871.28 $scan_inputs
-set_input_delay -clock core_clk -min 325.83 $scan_inputs
-set_input_delay -clock fabric_clk -max 2690.53 -add_delay $scan_inputs
-set_input_delay -clock fabric_clk -min 165.80 -add_delay $scan_inputs
-set_output_delay -clock core_clk -max 2128.72 $scan_outputs
-set_output_delay -clock core_clk -min -325.83 $scan_outputs
-set_output_delay -clock fabric_clk -max 2309.47 -add_delay $scan_outputs
-set_output_delay -clock fabric_clk -min -165.80 -add_delay $scan_outputs
+set_input_delay -clock core_clk -max 2872.95 $scan_inputs
+set_input_delay -clock core_clk -min 326.38 $scan_inputs
+set_input_delay -clock fabric_clk -max 2694.51 -add_delay $scan_inputs
+set_input_delay -clock fabric_clk -min 169.40 -add_delay $scan_inputs
+set_output_delay -clock core_clk -max 2127.05 $scan_outputs
+set_output_delay -clock core_clk -min -326.38 $scan_outputs
+set_output_delay -clock fabric_clk -max 2305.49 -add_delay $scan_outputs
+set_output_delay -clock fabric_clk -min -169.40 -add_delay $scan_outputs
 
 # Reset pins
 # The pins get a zero arrival on their own clock only so that their bounded paths count as constrained.
-set_input_delay -clock core_clk -max 371.28 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 325.83 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk -max 190.53 [get_ports fabric_rst_n]
-set_input_delay -clock fabric_clk -min 165.80 [get_ports fabric_rst_n]
+set_input_delay -clock core_clk -max 372.95 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 326.38 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 194.51 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 169.40 [get_ports fabric_rst_n]
 # core_rst_n is asynchronous and reaches only the first stage of its synchronizer. Bound the wire to one core period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_resets.u_core_pin.stage1*/D]
 # The synchronizer takes core_rst_n at any phase, so the pin has no hold requirement.
