@@ -4,8 +4,8 @@ Integration notes
 The emulator top carries four ray engines, each serving four links ahead of
 the fading convolution array. This page gives what the top needs to place,
 connect, clock, power and time one of them. Figures come from the views of
-release 1.1, the layout of run route-eighth (records ``runs/route-eighth.rst``
-and ``runs/release-1.1.rst``), unless another run is named; the tables in
+release 1.2, the layout of run release-1.2 (record ``runs/release-1.2.rst``),
+unless another run is named; the tables in
 `View tables`_ are generated from the committed views.
 
 Hand-off views
@@ -87,10 +87,10 @@ database they were written from.
 
 Each mode has files of its own because ``scan_en``, held high in the ``shift``
 mode, changes the arcs of the clock gates: at SS the mean arrival of
-``core_clk`` is 347.6 ps in the ``func`` mode and 351.6 ps in the ``shift``
+``core_clk`` is 358.8 ps in the ``func`` mode and 349.8 ps in the ``shift``
 mode. Note that these means include the ``BUFx2_ASAP7_75t_R`` that the SDC
 sets as driving cell of every input, the clock pins included. The arrival
-files and the Liberty views count from the clock pin without it (306.2 ps).
+files and the Liberty views count from the clock pin without it (317.8 ps).
 
 Checks on the views
 ^^^^^^^^^^^^^^^^^^^
@@ -128,7 +128,7 @@ input that must make it fail:
   ``make check`` on the committed views, and in ``make check-views`` on the
   built ones.
 
-Results are in ``runs/release-1.1.rst``.
+Results are in ``runs/release-1.2.rst``.
 
 Clocks
 ------
@@ -146,8 +146,8 @@ them with ``set_max_delay -ignore_clock_latency``.
 
 Insertion delay from each clock pin to the block's registers and macros is
 in `Clock insertion`_ at SS and FF. The block's port budgets count from the
-mean arrival at its registers (306.2 ps for ``core_clk`` and 126.0 ps for
-``fabric_clk`` at SS; 204.2 ps and 84.1 ps at FF). Balance the top's
+mean arrival at its registers (317.8 ps for ``core_clk`` and 132.7 ps for
+``fabric_clk`` at SS; 211.3 ps and 89.6 ps at FF). Balance the top's
 registers that talk to an engine against that mean: a top register clocked at
 the same time as the engine's mean register sees the budgets below as they are
 written. ``views/ray_engine_CORNER_arrival.sdc`` gives the means as Tcl
@@ -220,13 +220,13 @@ Scan
 
 ============================  ==================================================
 Chains                        8, from ``scan_in[i]`` to ``scan_out[i]``
-Flops                         17,138 SDFH flops: chains 0 and 1 of 2,143, chains
-                              2 to 7 of 2,142
+Flops                         17,318 SDFH flops, 180 of them spare: chains 0
+                              to 5 of 2,165, chains 6 and 7 of 2,164
 Lockup latches                2, where chains 0 and 1 pass from ``fabric_clk`` to
                               ``core_clk``
 Inversion                     every flop passes QN to the next SI: a bit leaves
                               ``scan_out`` inverted once per flop (odd parity on
-                              chains 0 and 1, even on chains 2 to 7)
+                              chains 0 to 5, even on chains 6 and 7)
 Shift                         100 MHz on both clock pins, ``scan_en`` high;
                               chains end on ``core_clk`` flops
 Test enable                   ``scan_en`` also opens every clock gate
@@ -265,12 +265,13 @@ Supply pins            ``VDD`` and ``VSS`` on M9 only, 47 straps each, 0.4 um
 Block grid             M1 and M2 rails at 0.54 um, M8 straps 1.08 um apart
                        (covered by the M8 obstruction), M9 straps as above;
                        SRAM supply bars on M4 joined by M5 straps
-Power                  107.6 mW at TT in the func mode on sign-off's workload
+Power                  108.7 mW at TT in the func mode on sign-off's workload
                        (test=workload, 9,666 ns of bench activity): 67.0 mW
-                       macros, 10.9 mW clock, 1.5 mW leakage (run
-                       route-eighth)
-Static IR drop         1.29% (9.0 mV), with ideal supplies on all 47 M9 straps
-                       of each net and 3 mW per SRAM macro (run route-eighth);
+                       macros, 11.9 mW clock, 1.5 mW leakage (run
+                       release-1.2)
+Static IR drop         1.54% (10.8 mV) on VDD and 1.38% (9.6 mV) on VSS,
+                       with ideal supplies on all 47 M9 straps of each net
+                       and 3 mW per SRAM macro (run release-1.2);
                        the limit is 2% per rail
 =====================  ========================================================
 
@@ -328,14 +329,14 @@ Layers and keep-outs
 Known misses and weaknesses
 ---------------------------
 
-- Hold inside the block is +6.1 ps or more at every corner in the ``func``
-  mode, and +0.7 ps at FF in the ``shift`` mode from ``scan_in[7]`` to chain
-  7's first flop (run route-eighth). Flat timing of a top may read hold inside
-  a block a few ps worse than the block alone, so recheck that path and the
-  ``func`` paths under 10 ps in the top's flat timing.
-- ``core_clk`` register skew is 86.2 ps at SS (run route-eighth). Single port
-  registers sit up to 26.4 ps (SS) and 29.1 ps (FF) from the mean register
-  arrival; the budgets hold with that included.
+- Hold inside the block is +6.0 ps at SS and FF and +5.2 ps at TT in both
+  modes (run release-1.2). Flat timing of a top may read hold inside a block
+  a few ps worse than the block alone, so recheck the paths under 10 ps in the
+  top's flat timing. The ``scan_in`` paths have 29.6 ps or more at FF.
+- ``core_clk`` register skew is 104.0 ps at SS, over the 90 ps aimed at, and
+  its mean register arrival 358.8 ps against an aim of 350 ps (run
+  release-1.2). The 219 port registers sit 11.5 to 27.8 ps before the mean
+  register arrival at SS; the budgets hold with that included.
 - The SRAM models are typical only; timing through the macros is an estimate
   with a 10% derate.
 - The views model the ``func`` mode only, with nominal arcs. The early view is
