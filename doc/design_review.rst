@@ -485,7 +485,11 @@ they go to mask. Cases E0 to E6 were entered.
        clock, so the addresses differed from run to run. The route runs with
        both decay times at 0, checks that the allocator is loaded, and
        ``make check-route-repeat`` compares a second route with the first.
-     - run route-repeat
+     - run route-repeat; run release-1.2, built from empty in one command at
+       2577ac6 on a new machine, whose tree, global-route repair, routed
+       slack on sign-off's parasitics, ECO swaps and final slack equal those
+       of runs route-tenth and eco-setup, and whose committed views pass
+       sign-off's ``rebuilt``
    * - E1
      - The final database has no spare cell, so a logic fix after the base
        layers would need every mask again.
@@ -497,14 +501,17 @@ they go to mask. Cases E0 to E6 were entered.
        built (run tree-spares).
      - ``make check-spares``, ``final-spares``: every cell within 16.7 um of
        a full group (run route-ninth); LVS and equivalence with the spares in
-       (sign-off of route-ninth)
+       (sign-off of route-ninth); in run release-1.2 every unit cell and
+       column register lies within 25 um of a full group, 2,406 cells do not
+       without the south row, and sign-off passes with the 1,620 spares
    * - E2
      - No decap on the rails.
      - medium
      - 160 pF of decap from ``insert_decap`` at the end of the global-route
        stage, sized in the plan (Power) from the charge above the mean
        current and a 5% ripple.
-     - grt report of run route-ninth: 62,375 cells, 10,315 um2, 160 pF
+     - grt report of run route-ninth: 62,375 cells, 10,315 um2, 160 pF;
+       run release-1.2: 62,550 cells, 10,319.5 um2, 160.0 pF, IR drop 1.54%
    * - E3
      - The ECO could only swap Vt, because its buffered path stopped on
        DRT-1231 (C7).
@@ -526,7 +533,9 @@ they go to mask. Cases E0 to E6 were entered.
      - Vt swaps to 6 ps on every hold path, and E3 on the ``scan_in``
        paths, which the flow takes to 10 ps.
      - sign-off of run route-ninth: +6.1 ps at FF in both modes, with Vt
-       swaps alone (the ``scan_in`` paths had 25.1 ps)
+       swaps alone (the ``scan_in`` paths had 25.1 ps); sign-off of run
+       release-1.2: +6.0 ps at SS and FF and +5.2 ps at TT in both modes,
+       with 30 Vt swaps and no delay cell (the ``scan_in`` paths had 29.6 ps)
    * - E5
      - The scan chain order lived only in ``build/``.
      - medium
@@ -535,13 +544,15 @@ they go to mask. Cases E0 to E6 were entered.
        check-views``.
      - ``make check-views`` on route-ninth: 8 chains, 17,318 flops, 2 lockup
        latches, 17,328 hops match the netlist; a swapped pair and a wrong
-       clock fail
+       clock fail. The same on run release-1.2, whose view is committed
    * - E6
      - The pictures and records named older runs.
      - low
      - Pictures drawn from the release 1.2 layout, and a release run from an
        empty ``build/`` at the release commit.
-     - release 1.2 record
+     - run release-1.2: ``runs/place.png``, ``route.png``, ``congestion.png``
+       and ``spares.png`` from its databases; its record
+       ``runs/release-1.2.rst``
 
 Review of the spare, decap and ECO plan
 ---------------------------------------
@@ -597,7 +608,8 @@ plan. Cases S1 to S10 were entered.
      - medium
      - Their arrivals count in the skew and insertion figures, which are
        compared with route-eighth's at the tree stage and at sign-off.
-     - tree-stage report and sign-off of run route-ninth
+     - tree-stage report and sign-off of run route-ninth; own figure report
+       of run release-1.2, whose 180 spare flops count in its 104.0 ps skew
    * - S6
      - The ECO's retry loop could end with nets stripped and unrouted, and
        look passed.
@@ -629,7 +641,9 @@ plan. Cases S1 to S10 were entered.
      - The ECO route runs under the route stage's allocator settings
        (``flow/route_env.mk``). Release 1.0's rebuild equalled its release
        byte for byte, so the GDS and views carry no date.
-     - release 1.2 rebuild
+     - run release-1.2: the rerun of ``make gds views`` at the release
+       commit found every stage current. A second build of the GDS from the
+       same database was not compared byte for byte in release 1.2.
    * - S10
      - One equal pair of routes proves little, and a route whose preload
        failed would fall back to glibc without a word.
@@ -637,4 +651,7 @@ plan. Cases S1 to S10 were entered.
      - The route stage stops when the preloaded library is not mapped. The
        pair is kept as a check that anyone can rerun, and the route of the
        release rebuild is compared with the release's.
-     - ``make check-route-repeat``; release 1.2 rebuild
+     - ``make check-route-repeat`` (run route-repeat). In run release-1.2
+       the route's first pass gave 21,969 violations, as in a start of the
+       same build cut off by a restart, and its routed slack equals
+       route-tenth's; a second full route of the release was not run.

@@ -163,17 +163,17 @@ Every budget counts from the mean clock arrival at the block's registers and
 holds with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each
 output. The top's side of each path owns the rest of the period.
 
-=====================================  ==========  ======  ================================
-Ports                                  Clock       Edge    Block side, each of setup and hold
-=====================================  ==========  ======  ================================
-``s_axis_tdata/tvalid/tlast`` (in)     fabric_clk  west    1.1 ns of 2.5 ns
-``s_axis_tready`` (out)                fabric_clk  west    1.1 ns of 2.5 ns
-``m_axis_tdata/tvalid/tlast/tuser``    core_clk    east    360 ps of 904.2 ps
-``m_axis_tready``, ``tick`` (in)       core_clk    east    360 ps of 904.2 ps
-``scan_in``, ``scan_out``, ``scan_en`` both        south   2.5 ns of 10 ns, shift mode only
-``core_rst_n``, ``fabric_rst_n``       own clock   east,   asynchronous, see `Resets`_
-                                                   west
-=====================================  ==========  ======  ================================
+=======================================  ==========  ======  ================================
+Ports                                    Clock       Edge    Block side, each of setup and hold
+=======================================  ==========  ======  ================================
+``s_axis_tdata/tvalid/tlast`` (in)       fabric_clk  west    1.1 ns of 2.5 ns
+``s_axis_tready`` (out)                  fabric_clk  west    1.1 ns of 2.5 ns
+``m_axis_tdata/tvalid/tlast/tuser``      core_clk    east    360 ps of 904.2 ps
+``m_axis_tready``, ``tick`` (in)         core_clk    east    360 ps of 904.2 ps
+``scan_in``, ``scan_out``, ``scan_en``   both        south   2.5 ns of 10 ns, shift mode only
+``core_rst_n``, ``fabric_rst_n``         own clock   east,   asynchronous, see `Resets`_
+                                                     west
+=======================================  ==========  ======  ================================
 
 Every port has a buffer of its own next to its pin, and the registers on
 port paths are clocked near the mean register arrival. `Port arcs`_ lists the

@@ -1,6 +1,143 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 lays out the same frozen RTL (commit 0631d6d) with what the base
+layers need before they go to mask: spare cells, decap, an ECO that can add
+delay cells and route them, and a scan chain view. It is the first release
+built in one command from an empty ``build/`` at its own commit. The layout is
+that of run release-1.2 (record ``runs/release-1.2.rst``), built by ``make
+signoff THREADS=8`` at commit 2577ac6; the views were committed in ff93c91 and
+the sign-off record in 27c1e5d, which is release 1.2. The
+release run, ``signoff run --release`` from a clean clone of that commit
+beside the locked files, ended with SIGNOFF PASS (30 passed, lock, rebuilt and
+record among them).
+
+What is released
+^^^^^^^^^^^^^^^^
+
+- The layout of run release-1.2, which signed off with SIGNOFF PASS (29
+  passed, ``rebuilt`` among them): setup +24.3 ps at SS, hold +6.0, +5.2 and
+  +6.0 ps at SS, TT and FF in both modes, DRC and LVS clean, 108.7 mW, static
+  IR drop 1.54%. The ``core_clk`` mean register arrival is 358.8 ps at SS and
+  its register skew 104.0 ps.
+- 90 spare groups, 1,620 cells on 200.8 um2, with their map in
+  ``views/ray_engine_spares.csv``; 62,550 decap cells, 10,319.5 um2, about
+  160 pF.
+- The scan chain view, ``views/ray_engine_scan.def`` and
+  ``views/ray_engine_scan_chains.csv``.
+- Against release 1.1: hold in the ``shift`` mode at FF from +0.7 to +6.0 ps;
+  setup 1.9 ps less (+24.3 against +26.2 ps); the ``core_clk`` mean 11.2 ps
+  later and its skew 17.8 ps wider; 2,225 hold cells from the tree stage
+  against 1,908; power 1.1 mW higher (108.7 against 107.6 mW); 0.8% more
+  wire; a detailed route of 103.9 min at 37.3 GB against 77.1 min at 35.9 GB.
+- Nothing is open in ``signoff/pending``. The weaknesses below stand within
+  the limits and are listed in the integration notes: ``core_clk`` mean and
+  skew over their aims (350 and 90 ps), port registers up to 27.8 ps before
+  the mean, hold at TT +5.2 ps, typical-only SRAM models.
+
+What differs for the integrator
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- New views: the spare map (``views/ray_engine_spares.csv``: group, place,
+  cell, clock) and the scan chain view (``views/ray_engine_scan.def``, DEF
+  SCANCHAINS, and ``views/ray_engine_scan_chains.csv``, every element with its
+  clock and edge).
+- The chains hold 17,318 flops, 180 of them spare: chains 0 to 5 of 2,165 and
+  6 and 7 of 2,164 (release 1.1: 2,143 and 2,142). Their ports, lockup
+  latches and inversion once per flop are unchanged; the parity of each chain
+  follows its new length.
+- The mean register arrival at the clock pin (the arrival files, no driving
+  cell) is now 317.8 ps for ``core_clk`` and 132.7 ps for ``fabric_clk`` at
+  SS (release 1.1: 306.2 and 126.0 ps), and 211.3 and 89.6 ps at FF (204.2 and
+  84.1 ps). Balance the top's registers against these.
+- Decap fills about half of the whitespace. The logic netlist leaves it out
+  like the fill; the power netlist keeps it for LVS.
+- The LEF's pins and outline are those of release 1.1. Only its 14
+  obstruction rectangles change: they end at y = 175.091 um, not 175 um.
+
+Views
+^^^^^
+
+=========================================  ================================================================
+File                                       SHA-256
+=========================================  ================================================================
+``views/ray_engine.lef``                   e4f3ddcdffb219cabff4c6baeaf9024dc774a6abcd3b0cf2d633fe2e6bc66b43
+``views/ray_engine_ss.lib``                6cbe72f8b33060503304f4d31e3615418448249c133a7a86117c6dbc38d5c8b6
+``views/ray_engine_ss_early.lib``          7a051c88551e563910cc535b6ade7b8ad8d2b3d37c33c4f7dadb408bea0fe9a5
+``views/ray_engine_ff.lib``                2c267d1167831aa7b297761df354dd7da4b47fc782eded539e9565be812e5b55
+``views/ray_engine_ff_early.lib``          ec147a8df6719dda784f8ce0ef1a2f6036853c9c48426171bc81a32a6206f8f7
+``views/ray_engine_ss_arrival.sdc``        f341a40937ebceec7a3fc71190e7d4942134df9b6b4228c7c74b78da24a91919
+``views/ray_engine_ff_arrival.sdc``        1de0315dec30cf9d2d8d22376f56fae6409b57565a6fe7974cfa541b40872f3c
+``views/ray_engine_func_ss.sdc``           3e1919671cda6f55402eebd5765793780f597c420bfba520ff71dfa84ff5fc0d
+``views/ray_engine_func_ff.sdc``           0a6cb077115d91275694aed2c7a7c39481c35112679a7330e62aca6d406260e9
+``views/ray_engine_shift_ss.sdc``          1831e147c5b8c453f3e342bf646d473af7082494d70774612d380ca41cacb1e9
+``views/ray_engine_shift_ff.sdc``          d4a8bd8bacd368aa941d9087d4f52a5cf9b4b434e58909bdf8591a0b79a42808
+``views/ray_engine_spares.csv``            ecee2b2732c4fa0972b20b0994b86c62c5ad6854e1326fa7ae7f8be84537042d
+``views/ray_engine_scan.def``              53cec74704b7ffc14b5d13152673893457d126a19255b3315615c5e75355df47
+``views/ray_engine_scan_chains.csv``       ac14680ce35c65e9baf53915f6210e9de871d39bb0cc0780310d1cde50b23734
+``build/flow/views/ray_engine.v``          7a0618cee5dec5a80761e45b9dd17c265daf2b711e1117322a4280c519b68bb0
+``build/flow/views/ray_engine_pg.v``       8b932131a0dc7ac96aedbb7b5d2b0f94555961b5b83ee177eb19685b3a215211
+``build/flow/views/ray_engine.spef``       a916d025b465e4dabb2e3116263372d4d6f39cd525398bcbe730ca496bea39c1
+                                           (without its third line)
+``build/flow/6_final.gds``                 2cbfaceec87b8c95f6302532ead0928a43884092eb16964ff1cbc644e474186b
+=========================================  ================================================================
+
+The GDS is 172 MB. As before, the SPEF's checksum is of the file without its
+date line (``sed 3d``).
+
+Changes since release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL, the macro models, the constraints in ``constraints/`` and the locked
+limits are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Commit
+     - Change
+     - Reason
+   * - bbecfdf, 8eee9f9
+     - The detailed route runs under jemalloc with both decay times at 0 and
+       stops when the library is not mapped; ``make check-route-repeat``
+       routes the global-route database again and compares.
+     - Two routes of one database parted, so release 1.1 did not rebuild from
+       its commit (review E0, runs rebuild-1.1 and route-repeat).
+   * - bbecfdf, 40bbf3f, 1ea6a11, a89cfc8, c86520d
+     - 90 spare groups after global placement, their flops on the chains and
+       the clock tree; ``make check-spares`` and ``final-spares``; the spare
+       map in ``views/``.
+     - A logic fix after the base layers would have needed every mask again
+       (review E1, runs route-ninth and tree-spares).
+   * - bbecfdf
+     - 160 pF of decap from ``insert_decap`` at the end of the global route
+       stage, weighted by the grid analysis.
+     - The rails had no capacitance but the cells' and the grid's (review E2).
+   * - bbecfdf, 5f71a96, 3571c6b
+     - Delay cells on paths that Vt swaps leave short, with an incremental
+       global route and a detailed route that lifts the clock nets'
+       non-default rules while it runs and fails on any marker of its own;
+       ``make check-eco-markers``.
+     - The ECO could only swap Vt (review C7, E3, run eco-route).
+   * - 9182503
+     - The ECO's setup pass swaps the path's logic cell of the largest gain
+       to a faster Vt when no hold cell can swap.
+     - Tree D clocks the launch of the ``u_geometry`` link path 90 ps after
+       its capture, and setup at SS fell to +6.1 ps (runs route-tenth and
+       eco-setup).
+   * - 3c4bbea
+     - The scan chain view: ``views/ray_engine_scan.def`` and
+       ``views/ray_engine_scan_chains.csv``, held to the final netlist in
+       ``make check-views``.
+     - The chain order lived only in ``build/`` (review E5).
+
+Release 1.1 (commit 4085584) stays buildable from its own commit, but does not
+rebuild its own layout: run rebuild-1.1 (``runs/rebuild-1.1.rst``).
+
 Release 1.1
 -----------
 

@@ -280,6 +280,15 @@ blank until the design is routed.
      - 0
      - 0 router markers, DRC and LVS pass
      - 59.63% of 256.176 x 172.800 um
+   * - release-1.2
+     - 2577ac6 (build), 27c1e5d (release)
+     - from an empty ``build/`` to sign-off in one command; SIGNOFF PASS, then the release run
+     - +24.3 (sign-off, final)
+     - 0
+     - +6.0 (SS), +5.2 (TT), +6.0 (FF), both modes
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 59.63% of 256.176 x 172.800 um
 
 The records:
 
@@ -313,6 +322,7 @@ The records:
 - :doc:`eco-route`
 - :doc:`route-tenth`
 - :doc:`eco-setup`
+- :doc:`release-1.2`
 
 
 The pictures (``place*.png``) are drawn from the placed database by the

@@ -12,7 +12,7 @@ nine SRAM macros. The ports, packets and arithmetic are specified in
 
 ![Placed ray engine](runs/place.png)
 
-The picture shows the placed block: the macros in dark grey, the vectoring
+The picture shows the placed block of run release-1.2: the macros in dark grey, the vectoring
 CORDIC register columns in red and pink, the range, gain, rotation and
 accumulate columns east of the pattern macros, and every other register in the
 colour of its unit.
@@ -24,87 +24,99 @@ Each figure names the run that gave it. The records are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | 904.2 ps | setup +26.2 ps at SS in the `func` mode (worst `u_geometry.link_4[0]` to `out_tx_x[23]`); TT +183.1 ps, FF +238.3 ps | route-eighth |
-| Hold, routed and extracted | met in every mode and corner | `func`: +22.0 ps at SS, +12.6 ps at TT, +6.1 ps at FF; `shift`: the same, except +0.7 ps at FF from `scan_in[7]` to `u_rotation.valid[1]` (every cell of that path RVT) | route-eighth |
-| Throughput (`update_cycles`) | at most 1,152 | 1,093 | route-eighth (bench check) |
-| Cells | about 50,000 | 117,790 synthesized from the frozen RTL (N = 10); 127,300 standard cells without taps in the final database | route-eighth |
+| Core clock at SS, routed and extracted | 904.2 ps | setup +24.3 ps at SS in the `func` mode (worst `u_geometry.link_4[0]` to `out_rx_x[33]`); TT +186.8 ps, FF +242.1 ps | release-1.2 |
+| Hold, routed and extracted | met in every mode and corner | +6.0 ps at SS, +5.2 ps at TT, +6.0 ps at FF in both the `func` and `shift` modes; the `scan_in` paths 29.6 ps or more at FF | release-1.2 |
+| Throughput (`update_cycles`) | at most 1,152 | 1,093 | release-1.2 (bench check) |
+| Cells | about 50,000 | 117,790 synthesized from the frozen RTL (N = 10); 129,413 standard cells without taps in the final database, 1,620 of them spares | release-1.2 |
 | `CORDIC_ITERATIONS` | 10 to 14 | 10 (106,289 cells at 12) | synth-first |
-| SLVT share | at most 35% | 4.66% of cells, 5.48% of cell area | route-eighth |
-| Utilization, outline | 56% at 1.5:1 | 56.02% of a 256.176 x 172.800 um core in a 260.496 x 177.120 um die (46,139 um2) for the frozen netlist; 59.10% in the final database after the tree and repair | route-eighth |
-| Bench coverage | 90% | 99.7% lines, 99.5% branches | route-eighth (coverage check) |
-| Mutants | 85% and 70% | 93.3% and 90.0% | route-eighth (mutants check) |
-| Scan | every flop in 8 chains | 17,138 flops in 8 chains of 2,142 or 2,143, ordered by clock group; `make scan-shift` passes all 8 chains on the final netlist | route-eighth |
-| Gate-level function | bench passes | 24 of 24 items on the synthesized and final netlists | route-eighth |
-| Routing, DRC, LVS | sign-off | routed on M2 to M7 with 0 router markers; routing, DRC and LVS checks pass | route-eighth |
-| Clock | skew aim 90 ps, mean arrival aim 350 ps at SS (review H2, H3) | `core_clk` mean register arrival 347.6 ps at SS, 221.5 ps at FF; register skew 86.2 ps at SS; port registers at most 26.4 ps (SS) and 29.1 ps (FF) from the mean, whose own mean lies 9.5 ps after it at SS; clock pin slew 56.5 ps; clocks check passes | route-eighth |
-| Power, IR drop | sign-off | 107.6 mW on the workload at TT (10.9 mW clock); static IR drop 1.29% | route-eighth |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | built by `make views gds`; LEF, Liberty and SDC committed in `views/`; hand-off SDC read in a bare `sta` with 1,656 port slacks within 0.5 ps; 1,108 port arcs within 2 ps or 2% of flat timing; 291 LEF pins on their GDS pins; four engines timed from the views with no miss | route-eighth |
+| SLVT share | at most 35% | 4.58% of cells, 5.25% of cell area | release-1.2 |
+| Utilization, outline | 56% at 1.5:1 | 56.02% of a 256.176 x 172.800 um core in a 260.496 x 177.120 um die (46,139 um2) for the frozen netlist; 59.63% in the final database after the spares, the tree and repair (decap and fill not counted) | release-1.2 |
+| Bench coverage | 90% | 99.7% lines, 99.5% branches | release-1.2 (coverage check) |
+| Mutants | 85% and 70% | 93.3% and 90.0% | release-1.2 (mutants check) |
+| Scan | every flop in 8 chains | 17,318 flops (180 spare) in 8 chains of 2,164 or 2,165, ordered by clock group; `make scan-shift` passes all 8 chains on the final netlist; chain view in `views/` | release-1.2 |
+| Gate-level function | bench passes | 24 of 24 items on the synthesized and final netlists | release-1.2 |
+| Routing, DRC, LVS | sign-off | routed on M2 to M7 with 0 router markers; routing, DRC and LVS checks pass | release-1.2 |
+| Clock | skew aim 90 ps, mean arrival aim 350 ps at SS (review H2, H3) | missed: `core_clk` mean register arrival 358.8 ps at SS, 228.4 ps at FF; register skew 104.0 ps at SS; port registers 11.5 to 27.8 ps before the mean at SS; clock pin slew 50.8 ps; clocks check passes | release-1.2 |
+| Power, IR drop | sign-off | 108.7 mW on the workload at TT (11.9 mW clock, 1.46 mW leakage); static IR drop 1.54% (VDD) | release-1.2 |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | built by `make views gds`; LEF, Liberty, SDC, spare map and scan chain view committed in `views/`; hand-off SDC read in a bare `sta` with 1,644 port slacks within 0.5 ps; 1,108 port arcs within 2 ps or 2% of flat timing; 291 LEF pins on their GDS pins; four engines timed from the views with no miss | release-1.2 |
 
 ## Status
 
 The RTL is frozen at commit 0631d6d (record
 [runs/rtl-known-bits.rst](runs/rtl-known-bits.rst)).
 
-Run route-eighth (record [runs/route-eighth.rst](runs/route-eighth.rst)) is
-the layout of release 1.1. It is signed off: `make signoff THREADS=8` (its
-two halves, `own-checks` and `signoff-record`, side by side) ran on a `build/`
-that `make` had filled from empty, and the sign-off run at commit acc8c0c,
-beside the locked limits and testbench, ended with SIGNOFF PASS (29 passed;
-frozen, antenna, levels, faults and record not applicable) and wrote
-`runs/signoff.csv`. The own checks passed on the same database: register
-columns (9,404 registers, none moved), utilization and SLVT share, clock
-levels, scan shift of all 8 chains, four-state, and the four view checks.
-`signoff/pending` is empty. The first sign-off of this layout failed slew and
-hold on two `scan_in` paths, which the ECO's new `shift` mode session mended
-by Vt swaps (record [runs/route-eighth.rst](runs/route-eighth.rst)).
+Release 1.2 is commit 27c1e5d, the layout of run release-1.2 (record
+[runs/release-1.2.rst](runs/release-1.2.rst)). `make signoff THREADS=8` built
+it in one command from an empty `build/` at commit 2577ac6, beside the locked
+limits and testbench, in 4 h 18 min; its views were committed in ff93c91, and
+the sign-off run ended with SIGNOFF PASS (29 passed, `rebuilt` and `lock`
+among them; frozen, antenna, levels, faults and record not applicable) and
+wrote `runs/signoff.csv`. The own checks passed on the same database, each
+bad input failing as it must. `signoff/pending` is empty. The release run,
+`signoff run signoff/ray_engine.toml -j 8 --release` from a clean clone of
+commit 27c1e5d beside the locked files, ended with SIGNOFF PASS (30 passed;
+frozen, antenna, levels and faults not applicable), its 16 recorded figures
+equal to `runs/signoff.csv`. Release 1.1 (commit 4085584) does not rebuild
+its own layout from its commit (run rebuild-1.1); its records stay in
+`runs/`.
 
-## Toward release 1.2
+## Release 1.2
 
-Release 1.1 stays the signed-off release (commit 4085584). The flow now adds
-what the base layers need before they go to mask, and is being brought to a
-release that rebuilds exactly:
+Release 1.2 adds to the base layout what it needs before its base layers go
+to mask, and is the first release built in one command from an empty
+`build/` at its own commit. Its release notes, with the views' checksums and
+what differs for the integrator, are in
+[doc/release_notes.rst](doc/release_notes.rst); review cases E0 to E6 and S1
+to S10 are in [doc/design_review.rst](doc/design_review.rst).
 
 - **Repeatable route:** two detailed routes of one database parted because
   the router orders some of its queues by the addresses of its objects, and
   jemalloc's default page purge follows a clock. The route now runs with
   jemalloc's decay times at 0 and stops when the library is not loaded;
   `make check-route-repeat` routes the database again and compares step by
-  step (record [runs/route-repeat.rst](runs/route-repeat.rst)).
+  step (record [runs/route-repeat.rst](runs/route-repeat.rst)). The release
+  build, on a new machine, gave the same tree, routed slack, ECO swaps and
+  final slack as runs route-tenth and eco-setup.
 - **Spare cells:** 90 groups of 14 gates, 2 scan flops and 2 tie cells
-  (1,620 cells, 200.8 um2) after global placement; every cell lies within
-  16.7 um of a full group, the spare flops sit on the chains and the tree, and
-  `views/ray_engine_spares.csv` maps them (run route-ninth).
-- **Decap:** 160 pF in 62,375 cells on 10,315 um2, inserted before the
+  (1,620 cells, 200.8 um2, 0.45 mW at TT) after global placement; every unit
+  cell and column register lies within 25 um of a full group, the spare flops
+  sit on the chains and the clock tree, and `views/ray_engine_spares.csv`
+  maps them ([runs/spares.png](runs/spares.png)).
+- **Decap:** 160 pF in 62,550 cells on 10,319.5 um2, inserted before the
   detailed route where the grid analysis reads the most drop, sized in the
   plan from an estimate of the charge above the mean current.
 - **Buffered ECO:** delay cells on the paths that Vt swaps leave short, an
-  incremental global route, and a detailed route in a session of its own that
-  strips a net named by DRT-1231 and tries again. Read back from the
-  database, the clock tree's double-spaced wires gave the router markers that
-  it could not clear, so it swept the whole die without end (run
-  eco-buffer). The ECO route now lifts those rules while it runs and fails
-  only on markers of its own nets and cells. On route-ninth's routed block,
-  with a forced 60 ps margin, 9 delay cells on 5 `scan_in` paths routed with
-  0 markers in 41.5 min at 36.9 GB, and sign-off's slack afterwards read
-  +28.8 ps setup and +6.1 ps hold (record [runs/eco-route.rst](runs/eco-route.rst)).
+  incremental global route, and a detailed route that lifts the clock nets'
+  non-default rules while it runs and fails only on markers of its own nets
+  and cells (record [runs/eco-route.rst](runs/eco-route.rst)). The release
+  needed none: its `scan_in` paths had 29.6 ps.
+- **Setup swaps on logic cells:** where no hold cell can swap, the ECO takes
+  the path's logic cell of the largest gain to a faster Vt. Three swaps took
+  setup at SS from +6.1 to +24.3 ps (record
+  [runs/eco-setup.rst](runs/eco-setup.rst)).
 - **Scan chain view:** `views/ray_engine_scan.def` (DEF SCANCHAINS) and a table
   of every element with its clock and edge, checked against the final netlist
   in `make check-views`.
 
-Run route-tenth routed the flow's present tree (variant D of run tree-spares)
-on route-ninth's stitched database and signed off but for `rebuilt` (28
-passed), since `views/` still holds release 1.1's views. Clock pin slew is
-50.8 ps at TT, hold +5.2 ps or more at every corner in both modes, DRC and LVS
-are clean, and the route took 94.0 min at 37.3 GB (record
-[runs/route-tenth.rst](runs/route-tenth.rst)). Three aims are still missed:
-setup at SS is +6.1 ps against 20 ps, because the tree clocks the launch of
-the `u_geometry` link path 90 ps after its capture, and the `core_clk` mean
-(358.8 ps, aim 350 ps) and skew (104.0 ps, aim 90 ps). The release build from
-an empty `build/` waits for a tree step that weighs those gate-to-gate paths.
+Open in release 1.2:
+
+* The `core_clk` mean register arrival (358.8 ps) and register skew
+  (104.0 ps) at SS are over their aims of 350 and 90 ps (H2). Tree variants
+  B, D, E and F were tried (record [runs/tree-spares.rst](runs/tree-spares.rst));
+  D, the flow's, is the closest. The tree stage adds 2,225 hold cells against
+  release 1.1's 1,908.
+* The 219 port registers sit 11.5 to 27.8 ps before the register mean at SS,
+  against the 10 ps aimed at in H3; sign-off's port skew limit holds.
+* Hold at TT is +5.2 ps, 0.2 ps over its 5 ps aim.
+* The SRAM models are typical only, so timing and power through them are
+  estimates; the views model nominal arcs.
+* The detailed route takes 103.9 min at 37.3 GB (release 1.1: 77.1 min at
+  35.9 GB), and `make check-route-repeat` doubles that; the release build ran
+  no second route.
 
 ## Release 1.1
 
-Release 1.1 reworks the clock tree and the scan order on the frozen netlist,
+Release 1.1 (commit 4085584) reworks the clock tree and the scan order on the frozen netlist,
 cuts the hold cells that they caused, and gives hand-off constraints that an
 integrator's STA reads without anything else. Its release notes, with the
 views' checksums and what differs for the integrator, are in
@@ -144,7 +156,7 @@ views' checksums and what differs for the integrator, are in
   route, with a 35.8 GB peak. The layout whose views were handed off cannot be
   recreated by any command of the repository.
 
-Open:
+Open at release 1.1, and reworked in release 1.2:
 
 * Hold in the `shift` mode at FF is +0.7 ps on the path from `scan_in[7]`
   to chain 7's first flop, below the 5 ps aimed at in H5. Every cell of that
@@ -206,10 +218,10 @@ Open at release 1.0, and reworked in release 1.1 (review cases in
 
 ![Routed ray engine](runs/route.png)
 
-The routed picture is drawn from the final database of run route-sixth by
+The routed picture is drawn from the final database of run release-1.2 by
 `flow/route_picture.tcl` and `flow/route_picture.py` (`make pictures`): units in
 colour, the scripted register columns dark, the M8 and M9 straps light blue and
-the worst setup path in black. The global-route usage of run route-sixth is in
+the worst setup path in black. The global-route usage of run release-1.2 is in
 [runs/congestion.png](runs/congestion.png).
 
 ## Using the repository
@@ -259,7 +271,7 @@ and checks the sorting of the ECO route's markers on good and bad inputs
 
 `build/` holds every result and is never committed.
 
-The detailed route of the whole block peaks at 35.9 GB of memory at 8
-threads under jemalloc (run route-eighth; 48.7 GB without it in run
+The detailed route of the whole block peaks at 37.3 GB of memory at 8
+threads under jemalloc (run release-1.2; 48.7 GB without it in run
 release-1.0), and the ECO's fallback detailed route loads the same database.
 On a machine with 48 GiB, run nothing large beside these two stages.
