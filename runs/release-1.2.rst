@@ -62,9 +62,11 @@ committed in 27c1e5d. The whole command took 4 h 18 min of wall time and
 exited 0; its largest process was the detailed route, at 37.3 GB.
 
 The own checks passed with each bad input failing as it must: register
-columns, spare coverage (every unit cell and column register within 25 um of
-a full group; without the south row of groups, 2,406 cells are farther and
-the check fails), the figure report (utilization 59.63%, SLVT 4.58% of cells
+columns (9,404 registers, largest displacement 0.000 um), spare coverage
+(1,620 spare cells, 1.27% of 127,793 standard cells; every cell within
+16.7 um of a full group and every register within 16.4 um of a spare flop on
+its own clock; without the south row of groups, 2,406 cells are farther than
+25 um and the check fails), the figure report (utilization 59.63%, SLVT 4.58% of cells
 and 5.25% of cell area), clock levels, scan shift of all 8 chains on the final
 netlist, four-state, and the view checks: hand-off SDC (1,644 port slacks
 within 0.5 ps), scan chain view (8 chains, 17,318 flops, 2 lockup latches),
@@ -137,7 +139,11 @@ Hold at FF (``shift``)                 +0.7 ps             +6.0 ps
 ``core_clk`` register skew at SS       86.2 ps             104.0 ps
 Clock pin slew at TT                   56.5 ps             50.8 ps
 Hold cells from the tree stage         1,908               2,225
-Power at TT (clock)                    107.6 (10.9) mW     108.7 (11.9) mW
+Power at TT                            107.6 mW            108.7 mW
+- macros                               67.0 mW             67.0 mW
+- clock network                        10.9 mW             11.9 mW
+- logic (sequential, combinational)    29.7 mW (the total  29.9 mW (14.2,
+                                       less the rest)      15.7)
 Leakage at TT                          1.46 mW             1.46 mW
 Static IR drop                         1.29%               1.54%
 Wire length                            783,384 um          789,730 um
@@ -157,13 +163,38 @@ activity, 1.6 uW of it leakage (``build/flow/spare_cost.rpt``), and 200.8 um2,
 1.1% of the standard cell area and 0.45 points of utilization (run route-
 ninth).
 
+Every figure is sign-off's but the tree-stage hold cells, the utilization
+and SLVT share (own figure report) and the route's time and memory. The
+ECO ran at 8 threads like every other stage.
+
+Where a figure rose:
+
+- Clock network power, +1.0 mW: the 180 spare flops are on the tree, and
+  their clock pins alone draw 0.364 mW at TT (run route-ninth, same spares);
+  the rest goes with tree D, whose mean register arrival lies 11.2 ps later
+  than release 1.1's. The spares in all draw 0.45 mW.
+- Wire length, +0.8%: the spare groups' tie and clock wires and the spare
+  flops' scan hops (run route-ninth gave the same cause for +1.0%).
+- Hold cells from the tree stage, +317: tree D's spread after balancing is
+  166.6 ps against route-eighth's 145.3 ps at the tree stage (run
+  tree-spares), so more short paths need delay.
+- Standard cell area, +235 um2: 200.8 um2 of spares; the rest is the net
+  of 317 more tree-stage hold cells and 387 fewer cells from the global
+  route's repair (944 against 1,331).
+- Detailed route, +27 min and +1.4 GB: 2,113 more standard cells and
+  62,550 decap cells in the rows. The route of run route-tenth, of the same
+  flow, took 94.0 min at 37.3 GB.
+
 What is missed
 --------------
 
 - The ``core_clk`` mean arrival (358.8 ps) and register skew (104.0 ps) are
   over their aims of 350 and 90 ps (review H2). Tree variants B, D, E and F
-  were tried (run tree-spares); D, the flow's, is the closest. The spare
-  flops' own leaves count in these figures.
+  were tried (run tree-spares); D, the flow's, is the closest that keeps
+  every clock pin within the slew limit. The late end of the spread is set by
+  the ``u_endpoints`` clock gates of 288 and 384 registers, whose own
+  subtrees are deeper than the free tree below any tap that reaches them. The
+  spare flops' own leaves count in these figures.
 - The tree stage adds 2,225 hold cells against release 1.1's 1,908.
 - The 219 port registers are clocked 331.0 to 347.3 ps at SS, 11.5 to 27.8 ps
   before the register mean (their own mean 20.1 ps before it), against the

@@ -78,8 +78,8 @@ to S10 are in [doc/design_review.rst](doc/design_review.rst).
   build, on a new machine, gave the same tree, routed slack, ECO swaps and
   final slack as runs route-tenth and eco-setup.
 - **Spare cells:** 90 groups of 14 gates, 2 scan flops and 2 tie cells
-  (1,620 cells, 200.8 um2, 0.45 mW at TT) after global placement; every unit
-  cell and column register lies within 25 um of a full group, the spare flops
+  (1,620 cells, 200.8 um2, 0.45 mW at TT) after global placement; every cell
+  lies within 16.7 um of a full group, the spare flops
   sit on the chains and the clock tree, and `views/ray_engine_spares.csv`
   maps them ([runs/spares.png](runs/spares.png)).
 - **Decap:** 160 pF in 62,550 cells on 10,319.5 um2, inserted before the
