@@ -501,9 +501,9 @@ they go to mask. Cases E0 to E6 were entered.
        built (run tree-spares).
      - ``make check-spares``, ``final-spares``: every cell within 16.7 um of
        a full group (run route-ninth); LVS and equivalence with the spares in
-       (sign-off of route-ninth); in run release-1.2 every unit cell and
-       column register lies within 25 um of a full group, 2,406 cells do not
-       without the south row, and sign-off passes with the 1,620 spares
+       (sign-off of route-ninth); in run release-1.2 every cell lies within
+       16.7 um of a full group, 2,406 cells lie farther than 25 um without
+       the south row, and sign-off passes with the 1,620 spares
    * - E2
      - No decap on the rails.
      - medium
