@@ -122,8 +122,9 @@ CI
 ``.ci/run`` on a fresh clone of commit ff93c91 (the views of this build),
 with an empty ``HOME`` and a bare ``PATH``, passed: ``make check: 14 passed,
 0 failed``. It ran beside the own checks and the sign-off run, from 11:52 to
-12:28 UTC. The later commits change ``runs/signoff.csv`` and documents only,
-which ``make check`` does not read.
+12:28 UTC. It passed again, alone on the machine, on a fresh clone of commit
+58da5a4 (the release records), from 13:00 to 13:25 UTC: ``make check: 14
+passed, 0 failed``. The commits after it change documents only.
 
 Against release 1.1
 -------------------
