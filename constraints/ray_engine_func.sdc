@@ -72,10 +72,13 @@ set_false_path -hold -from [get_ports fabric_rst_n] -to [get_pins u_resets.u_fab
 
 # Crossings into core_clk
 # Gray write pointer. One core period of skew keeps a single pointer step in each core cycle at the synchronizer.
+# Its reset to zero is no Gray step. It comes only while the fabric side sees the read side's hold, and the read
+# side stays in reset until the synchronized pointer reads zero.
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_pins u_fifo.u_write_sync.stage1*/D]
 # The write pointer synchronizer has no hold requirement.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins u_fifo.u_write_sync.stage1*/D]
 # FIFO word select. An entry holds still from its write until its pointer has passed the synchronizer, two core cycles at least, so one core period is a safe bound.
+# Across a fabric reset no entry is read, since the read side stays in reset until the synchronized write pointer reads zero.
 set_max_delay 904.2 -ignore_clock_latency -from [get_cells u_fifo.g_entry*.word*] -to [get_clocks core_clk]
 # The selected entry is stable when the read side samples it, so it has no hold requirement.
 set_false_path -hold -from [get_cells u_fifo.g_entry*.word*] -to [get_clocks core_clk]
@@ -89,7 +92,7 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins u_resets.u_pack
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_fifo.u_read_sync.stage1*/D]
 # The read pointer synchronizer has no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_fifo.u_read_sync.stage1*/D]
-# packet_rst seen back by the fabric side. It is a level, so one core period is ample.
+# The FIFO read side's hold seen back by the fabric side, where it resets the write pointer. It is a level, so one core period is ample.
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_resets.u_packet_seen.stage1*/D]
 # The acknowledge synchronizer has no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_resets.u_packet_seen.stage1*/D]

@@ -30,16 +30,20 @@ module ray_engine
   logic core_rst;
   logic fabric_rst;
   logic packet_rst;
+  logic packet_seen;
   logic accept_hold;
+  logic read_hold;
 
   re_resets u_resets (
     .core_clk(core_clk),
     .fabric_clk(fabric_clk),
     .core_rst_n(core_rst_n),
     .fabric_rst_n(fabric_rst_n),
+    .read_hold(read_hold),
     .core_rst(core_rst),
     .fabric_rst(fabric_rst),
     .packet_rst(packet_rst),
+    .packet_seen(packet_seen),
     .accept_hold(accept_hold)
   );
 
@@ -51,7 +55,7 @@ module ray_engine
 
   re_axis_fifo u_fifo (
     .fabric_clk(fabric_clk),
-    .write_reset(fabric_rst),
+    .write_reset(packet_seen),
     .accept_hold(accept_hold),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
@@ -63,7 +67,8 @@ module ray_engine
     .fifo_valid(fifo_valid),
     .fifo_data(fifo_data),
     .fifo_last(fifo_last),
-    .fifo_read(fifo_read)
+    .fifo_read(fifo_read),
+    .read_hold(read_hold)
   );
 
   // Packet decoder

@@ -16,7 +16,8 @@ module re_axis_fifo (
   output logic         fifo_valid,
   output logic [127:0] fifo_data,
   output logic         fifo_last,
-  input  logic         fifo_read
+  input  logic         fifo_read,
+  output logic         read_hold
 );
 
   localparam int DEPTH = 8;
@@ -35,8 +36,11 @@ module re_axis_fifo (
   logic       full;
   logic       read;
   logic [3:0] read_binary_next;
+  logic       read_held;
 
   // Advance the write pointer
+  // write_reset is read_hold seen back in this domain, so the pointer jumps
+  // to zero only while the read side is in reset.
   assign write = s_axis_tvalid & s_axis_tready;
   assign write_binary_next = write_binary + 4'd1;
 
@@ -86,12 +90,25 @@ module re_axis_fifo (
     .sync_out(write_gray_synced)
   );
 
-  assign fifo_valid = (write_gray_synced != read_gray) & ~read_reset;
+  // Hold the read side in reset until the write pointer's reset has arrived
+  // read_hold follows read_reset and ends only once read_reset is low and the
+  // synchronized write pointer reads zero. The fabric side resets the write
+  // pointer and holds s_axis_tready low while it sees read_hold, so the pointer
+  // jumps only while the read side is in reset and no beat is written until the
+  // read side has seen it at zero.
+  always_ff @(posedge core_clk) begin
+    if (read_reset) read_hold <= 1'b1;
+    else if (write_gray_synced == 4'd0) read_hold <= 1'b0;
+  end
+
+  assign read_held = read_reset | read_hold;
+
+  assign fifo_valid = (write_gray_synced != read_gray) & ~read_held;
   assign read = fifo_read & fifo_valid;
   assign read_binary_next = read_binary + 4'd1;
 
   always_ff @(posedge core_clk) begin
-    if (read_reset) begin
+    if (read_held) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (read) begin
@@ -104,7 +121,8 @@ module re_axis_fifo (
   // The entries stay in the fabric domain and are read without a synchronizer.
   // An entry is written before the write pointer has passed re_sync and is
   // not written again until the read pointer has come back, which leaves the
-  // mux paths to a max-delay constraint.
+  // mux paths to a max-delay constraint. While the pointers are reset the read
+  // side is held, so no entry is read then.
   assign {fifo_last, fifo_data} = entries[read_binary[2:0]];
 
 endmodule

@@ -120,8 +120,13 @@ module re_decoder
   assign table_select = {kind == PKT_PATTERN, index[0]};
 
   // Stall on the window and the holding register
-  assign stall = in_body && ((kind_table && !window)
-                 || (kind == PKT_CLUSTER && at_last && hold_valid));
+  // A control header that sets run waits while a cluster word is still in the
+  // holding register and a mark is missing, so it is judged with that word's
+  // mark.
+  assign stall = (in_body && ((kind_table && !window)
+                  || (kind == PKT_CLUSTER && at_last && hold_valid)))
+                 || (!discard && position == 9'd0 && header_type == PKT_CONTROL && header_run
+                     && hold_valid && incomplete);
   assign fifo_read = fifo_valid && !rst && !packet_rst && !stall;
   assign read = fifo_read;
 

@@ -4,14 +4,15 @@ module re_resets (
   input  logic fabric_clk,
   input  logic core_rst_n,
   input  logic fabric_rst_n,
+  input  logic read_hold,
   output logic core_rst,
   output logic fabric_rst,
   output logic packet_rst,
+  output logic packet_seen,
   output logic accept_hold
 );
 
   logic core_seen;
-  logic packet_seen;
   logic packet_request;
 
   // Synchronize the pins
@@ -43,9 +44,12 @@ module re_resets (
   );
 
   // Bring both core-side resets back
+  // packet_seen follows the FIFO read side's reset, which lasts until the read
+  // side has seen the write pointer at zero. It resets the write pointer and
+  // holds the input stream until then.
   re_sync u_packet_seen (
     .clk(fabric_clk),
-    .async_in(packet_rst),
+    .async_in(read_hold),
     .sync_out(packet_seen)
   );
 

@@ -52,9 +52,9 @@ reason = "Gray-coded FIFO pointers through two-flop synchronizers; the top bit o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_resets.packet_request", "u_resets.u_packet.stage2"]
+from = ["u_resets.packet_request", "u_fifo.read_hold"]
 modes = ["func"]
-reason = "the fabric reset's request to clear the decoder's packet position, held until its synchronized copy is seen back in the fabric domain"
+reason = "the fabric reset's request to reset the FIFO read side and the decoder's packet position, held until the read side's hold is seen back in the fabric domain, where the hold resets the write pointer and keeps s_axis_tready low until the read side has seen that pointer at zero"
 
 [[crossing]]
 scheme = "reset"
@@ -66,7 +66,7 @@ reason = "the synchronized core reset enters the fabric domain through a two-flo
 scheme = "qualified"
 from = ["u_fifo.g_entry[*].word"]
 modes = ["func"]
-reason = "FIFO words are read in the core domain only after the synchronized write pointer shows them written, and are not written again until the synchronized read pointer has passed them"
+reason = "FIFO words are read in the core domain only after the synchronized write pointer shows them written, and are not written again until the synchronized read pointer has passed them. Across a fabric reset the write pointer is reset only while the read side is held in reset, and the read side stays in reset until the synchronized write pointer reads zero"
 
 [[allow]]
 what = "latch"
