@@ -4,14 +4,14 @@ THREADS ?= 4
 CONFIG := signoff/ray_engine.toml
 PYTHON ?= python3
 
-.PHONY: all clock-levels own-checks signoff-record final-columns final-spares final-scan-shift check test-model test-sram-models four-state scan-shift cases check-cases bench lint function mutants coverage early check-floorplan signoff release check-top check-views check-view-sdc copy-views view-tables decap-capacitance allocator-order check-eco-markers clean
+.PHONY: all clock-levels own-checks signoff-record final-columns final-spares final-vt final-scan-shift check test-model test-sram-models four-state scan-shift cases check-cases bench lint function mutants coverage early check-floorplan signoff release check-top check-views check-view-sdc copy-views view-tables decap-capacitance allocator-order check-eco-markers clean
 
 all: check
 
 include flow/flow.mk
 
 # Check everything that CI runs
-check: test-model test-sram-models four-state check-cases lint function mutants coverage place early check-floorplan check-columns check-top check-eco-markers
+check: test-model test-sram-models four-state check-cases bench lint function mutants coverage place early check-floorplan check-columns check-top check-eco-markers
 
 # Test the reference model
 test-model:
@@ -84,7 +84,7 @@ signoff-record: gds views spare-map scan-view
 	signoff run $(CONFIG) -j $(THREADS) --record
 
 # The project's own checks on the final database
-own-checks: gds views pictures spare-map check-views final-columns final-spares report-signoff clock-levels final-scan-shift four-state
+own-checks: gds views pictures spare-map check-views final-columns final-spares final-vt report-signoff clock-levels final-scan-shift four-state
 
 final-columns: final
 	CHECK_DB=build/flow/6_final.odb $(OPENROAD) -no_init -threads $(THREADS) -exit flow/check_columns.tcl
@@ -96,6 +96,14 @@ final-spares: final
 		-exit flow/check_spares.tcl > build/flow/check_spares_bad.log 2>&1; \
 		then echo "final-spares: the check passed without the south row of groups"; exit 1; fi
 	@grep -E '^check_spares: FAIL, [1-9][0-9]* cells farther than' build/flow/check_spares_bad.log
+
+# Check the SLVT share of the final database, then with every cell swapped to SLVT
+final-vt: final
+	CHECK_DB=build/flow/6_final.odb $(OPENROAD) -no_init -threads $(THREADS) -exit flow/check_vt.tcl
+	@if CHECK_DB=build/flow/6_final.odb SLVT_SWAP_ALL=1 $(OPENROAD) -no_init -threads $(THREADS) \
+		-exit flow/check_vt.tcl > build/flow/check_vt_bad.log 2>&1; \
+		then echo "final-vt: the check passed with every cell swapped to SLVT"; exit 1; fi
+	@grep -E '^check_vt: FAIL, [0-9]+ SLVT of [0-9]+ standard cells' build/flow/check_vt_bad.log
 
 final-scan-shift: final
 	$(MAKE) scan-shift NETLIST=build/flow/6_final.v
