@@ -20,6 +20,9 @@ METRE = 16000
 UPDATE = 1152
 DELAY_SCALE = round(2 ** 40 / 39024)
 
+# Keep every trial inside the bench's watchdog of 200,000 core cycles
+RUN_TRIALS = 36
+
 
 def cordic_iterations():
     with open(os.path.join(ROOT, 'rtl', 're_pkg.sv')) as source:
@@ -984,9 +987,43 @@ def case_unloaded_link():
     return bench
 
 
+def case_run_after_clusters():
+    bench = Bench('run_after_clusters', 1313)
+    scene = standard_scene(bench.rng)
+    bench.wait(200)
+
+    # The control header reaches the decoder 2 or 3 core cycles after the last
+    # word of cluster 63, depending on the phase of its fabric edge. Step the
+    # pause by 7 cycles, no whole number of fabric periods, so that the trials
+    # see both.
+    for trial in range(RUN_TRIALS):
+        bench.note('trial %d, reload with the clusters last and run on the next beat' % trial)
+        bench.wait(40 + 7 * trial)
+        offset = 300 * trial % 2500
+        if trial % 2 == 0:
+            bench.both_reset(offset)
+        else:
+            bench.core_reset(offset)
+
+        # Reload every table, clusters last, then run with no gap
+        scene.reference = [r + 256 for r in scene.reference]
+        bench.send(scene.table_packets(), sensitive=False)
+        bench.send(scene.register())
+        bench.send(scene.record_packets())
+        bench.send(scene.cluster_packets(), sensitive=False)
+        bench.send(control_packet(1))
+
+        # Tick about 200 cycles after the control beat
+        bench.sync()
+        bench.tick_at(bench.time + 176, 'accepted')
+        bench.drain()
+    bench.end()
+    return bench
+
+
 CASES = (case_workload, case_backpressure, case_config_running, case_tick_sweep, case_core_reset,
          case_fabric_reset, case_both_resets, case_extremes, case_partial_links, case_run_control,
-         case_packet_errors, case_unloaded_link)
+         case_packet_errors, case_unloaded_link, case_run_after_clusters)
 
 
 OUT_DIR = os.path.join(ROOT, 'tests', 'cases')

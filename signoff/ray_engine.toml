@@ -68,6 +68,12 @@ from = ["u_fifo.g_entry[*].word"]
 modes = ["func"]
 reason = "FIFO words are read in the core domain only after the synchronized write pointer shows them written, and are not written again until the synchronized read pointer has passed them. Across a fabric reset the write pointer is reset only while the read side is held in reset, and the read side stays in reset until the synchronized write pointer reads zero"
 
+# The thirteenth case runs beside the bench, which takes twelve runs at most
+[[extra_bench]]
+top = "ray_engine_tb"
+files = ["tb/ray_engine_tb.sv"]
+plusargs = ["+test=run_after_clusters"]
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
