@@ -185,8 +185,9 @@ Streams
 ``tick`` must be a one-cycle pulse on ``core_clk``, normally every 1,152
 cycles. A tick that comes less than ``3 N + 1,058`` cycles (1,088 at N = 10)
 after the last accepted one is dropped and flagged as an overrun. Hold
-``m_axis_tready`` high where you can: back-pressure only delays the drain, but
-a set that has not drained by the next tick makes that tick be dropped.
+``m_axis_tready`` high where you can. Back-pressure only delays the drain, but
+a tick is dropped when the set that its update would fill, filled two updates
+before, has not finished draining.
 
 Resets
 ------
@@ -200,7 +201,7 @@ Pin           Minimum low time                 Why
 ============  ===============================  ==========================================
 core_rst_n    32 core cycles (28.9 ns)         reaches the fabric side in 9.3 ns, three
                                                times covered
-fabric_rst_n  8 fabric cycles (20 ns)          empties both FIFO sides in 15.2 ns
+fabric_rst_n  8 fabric cycles (20 ns)          empties both FIFO sides in 17.7 ns
 ============  ===============================  ==========================================
 
 A shorter pulse may be missed or act in part. After a core reset every table

@@ -41,7 +41,9 @@ Number formats
 --------------
 
 All fields are two's complement unless marked unsigned. Positions are in units
-of 1/16 mm. Angles and phases are in turns, 16 bits for a full turn, and wrap
+of 1/16 mm. This is the LSB of a position and of a center's integer part, and
+a velocity carries 16 more bits below it (an LSB of 2^-16 of 1/16 mm per
+update). Angles and phases are in turns, 16 bits for a full turn, and wrap
 modulo one turn. Where a rule below writes ``(v + 2^(s-1)) >>> s`` the value is
 rounded half up. ``>>>`` is an arithmetic shift right, which truncates toward
 minus infinity. ``sat16(v)`` limits ``v`` to the range -32,767 to +32,767.
@@ -170,6 +172,11 @@ only decides whether ticks are accepted. Setting ``run`` is refused, with a
 packet error, while any table is marked incomplete (see below). Clearing it is
 always accepted.
 
+A control packet that sets ``run`` while a table is marked incomplete and a
+cluster word is still in the holding register waits in the decoder until that
+word has been written, and is then judged with the word's mark. The control
+packet can therefore follow the last cluster packet on the next beat.
+
 Packet errors
 ^^^^^^^^^^^^^
 
@@ -178,7 +185,8 @@ unknown, when ``s_axis_tlast`` comes before its last beat or is missing on its
 last beat, when a ray table or pattern packet arrives with ``run`` set, and
 when a control packet asks for ``run`` while a table is incomplete. After an
 error the decoder discards beats up to and including the next beat with
-``s_axis_tlast``, and the beat after it is taken as a header. Words of a ray or
+``s_axis_tlast``, and the beat after it is taken as a header. A beat whose
+``s_axis_tlast`` comes early is itself that beat. Words of a ray or
 pattern packet that were written before the error stay written, and the word
 on the beat that shows the error is not written.
 
@@ -190,9 +198,10 @@ Each of the five tables (``u_cs``, ``u_ray0``, ``u_ray1``, ``u_pat_tx``,
 
 - A core reset sets every mark, because the macros' contents are unknown at
   power-up and the block cannot tell power-up from a later reset.
-- A ray table or pattern header that is accepted sets its table's mark. The
-  mark is cleared when the same packet ends without error and no core reset
-  came after its header.
+- A ray table or pattern header that raises no packet error sets its table's
+  mark. A header refused because ``run`` is set, or one that carries
+  ``s_axis_tlast``, sets no mark. The mark is cleared when the same packet ends
+  without error and no core reset came after its header.
 - The cluster mark is cleared when every one of the 64 cluster words has been
   written since the last core reset.
 
@@ -231,7 +240,8 @@ The ray uses the advanced center's integer part ``center[47:16]`` (signed,
     leg_tx = P - tx                                   (per axis, 34-bit signed)
     leg_rx = P - rx
 
-Both legs point from their antenna toward the ray point.
+``tx`` and ``rx`` are the integer parts (bits 47:16) of the link's active
+positions. Both legs point from their antenna toward the ray point.
 
 Vectoring CORDIC
 ^^^^^^^^^^^^^^^^
@@ -327,9 +337,9 @@ tuser[4]        packet error
 ==============  ==========================================================
 
 The overrun and packet-error flags collect events from the previous accepted
-tick up to and including the cycle of this set's tick, and are the same on all
-128 beats of the set. The taps of a link that has never taken a record are
-zero.
+tick up to and including the cycle in which this set's tick is judged, and are
+the same on all 128 beats of the set. The taps of a link that has never
+taken a record are zero.
 
 Update sequence
 ---------------
@@ -358,6 +368,13 @@ is high. It is accepted when all of these hold in that cycle:
 - no ray of the previous update is in flight (its last tap write is done),
 - the tap bank set that the update will fill has finished draining.
 
+A set has finished draining in the cycle after its last beat is taken. A
+record, register or control packet applies at a tick when ``s_axis`` takes its
+last beat at least 4 core cycles before the ``core_clk`` edge that samples
+``tick`` high, with no earlier beat still in the FIFO. A control packet that
+sets ``run`` right behind a cluster packet while a table is marked incomplete
+needs one core cycle more.
+
 A tick that arrives with ``run`` set and is not accepted is dropped and raises
 the overrun flag. A tick with ``run`` clear, or during a core reset or the
 clear sweep, is ignored without a flag.
@@ -378,9 +395,11 @@ cycles after the last tap write, about 1,100 cycles after the tick (the bench
 reports it as ``update_cycles``).
 
 Each word of the drained set is cleared behind the read, so a set starts from
-zero. Once ``m_axis_tready`` has been high for three cycles, the beats of a set
-in progress leave on consecutive cycles for as long as it stays high. Back-pressure on ``m_axis_tready`` only delays the drain. Once the
-drain of a set is late, the next tick finds no free set and is dropped.
+zero. From the third consecutive ``core_clk`` edge at which ``m_axis_tready``
+is high, the beats of a set in progress leave on consecutive cycles for as
+long as it stays high. Back-pressure on ``m_axis_tready`` only delays the
+drain. A tick is dropped when the set that its update would fill, filled two
+updates before, has not finished draining.
 
 Concurrent requests
 ^^^^^^^^^^^^^^^^^^^
@@ -406,7 +425,9 @@ Both resets are asynchronous at the pins, active low, and must be asserted
 together at power-up. Each is synchronized in its own domain by two flip-flops
 and is then used synchronously. Only control state is reset. Datapath
 registers are not, and none of them reaches an output before it has been
-loaded.
+loaded. A figure of N cycles after a pin changes counts rising edges of the
+named clock after the change, and the output has changed after the Nth of
+them.
 
 ``fabric_rst_n`` alone
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -416,11 +437,18 @@ loaded.
   reading. Every beat accepted and not yet read by the decoder is dropped. A
   ray table or pattern packet that is cut this way leaves its table marked
   incomplete.
+- The write pointer is reset only while the read side is in reset, and the
+  read side leaves its reset only once it has seen the write pointer at zero.
+  Between the reset and the first beat accepted after it, the decoder reads no
+  beat.
 - Configuration, tables, the tap sets and the output stream are not touched.
   A packet cut by a fabric reset raises no packet error.
 - ``s_axis_tready`` rises no earlier than 2 and no later than 12 fabric cycles
   after the pin rises, once the core side of the FIFO has been seen to leave
   its reset. The first beat accepted after that is taken as a header.
+- The ``s_axis`` source must be reset with ``fabric_rst_n``, as the stream's
+  ARESETn, and start again with a header. A source that keeps a mid-packet
+  beat offered has it taken as a header.
 
 ``core_rst_n`` alone
 ^^^^^^^^^^^^^^^^^^^^
@@ -432,7 +460,9 @@ loaded.
 - No input beat is dropped. The FIFO and the decoder's packet position are not
   reset by a core reset: beats accepted before ``s_axis_tready`` fell wait in
   the FIFO and are decoded after the reset, as the rest of the packet in
-  flight. A register or endpoint packet that spans the reset is applied whole.
+  flight. A register or endpoint packet that spans the reset is applied
+  whole, and a cluster packet that spans it is written and counts towards the
+  cluster mark.
   A ray table or pattern packet that spans it writes all its words, but its
   table stays marked incomplete.
 - ``run``, the register values, staged records, loaded bits, the cluster
@@ -451,8 +481,10 @@ fabric cycles (``fabric_rst_n``).
   flip-flops (1.8 ns) and up to three fabric flip-flops (7.5 ns) after the pin,
   9.3 ns in all. 32 core cycles (28.9 ns) cover this three times.
 - ``fabric_rst_n`` must empty both sides of the FIFO: two fabric flip-flops
-  (5 ns), then three core flip-flops (2.7 ns) for the read side, and the read
-  side's reset seen back in the fabric domain (7.5 ns), 15.2 ns in all, within
-  8 fabric cycles (20 ns).
+  and the reset request (7.5 ns), three core flip-flops to the read side's hold
+  (2.7 ns), and three fabric flip-flops that bring the hold back and reset the
+  write pointer (7.5 ns), 17.7 ns in all, within 8 fabric cycles (20 ns). The
+  request and the hold keep themselves up from then on, so the rest of the
+  sequence does not need the pin.
 
 A shorter pulse on either pin may be missed or may act in part.

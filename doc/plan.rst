@@ -127,7 +127,12 @@ never by clock groups.
 Each reset pin is synchronized in its own domain and then used synchronously,
 because no ASAP7 scan flop has an asynchronous reset. A fabric reset empties
 the FIFO on both sides, so it is carried into the core domain for the read
-pointer and the decoder's packet position. A core reset is carried into the
+pointer and the decoder's packet position. The read side's reset is carried
+back, and the write pointer is reset only while the fabric side sees it. The
+read side stays in reset until the synchronized write pointer reads zero, and
+``s_axis_tready`` stays low until the fabric side has seen that, so the two
+pointers' resets are ordered at both ends although they cross on separate
+synchronizers. A core reset is carried into the
 fabric domain only to hold ``s_axis_tready`` low. It does not touch the FIFO or
 the decoder's packet position, so the input stream stays aligned across it and
 no beat is lost. The reset lengths are derived in :doc:`interface`.
