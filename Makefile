@@ -4,14 +4,14 @@ THREADS ?= 4
 CONFIG := signoff/ray_engine.toml
 PYTHON ?= python3
 
-.PHONY: all clock-levels own-checks signoff-record final-columns final-spares final-vt final-scan-shift check test-model test-sram-models four-state scan-shift cases check-cases bench lint function mutants coverage early check-floorplan signoff release check-top check-views check-view-sdc copy-views view-tables decap-capacitance allocator-order check-eco-markers clean
+.PHONY: all clock-levels own-checks signoff-record final-columns final-spares final-vt final-scan-shift check test-model test-sram-models four-state fabric-reset-order scan-shift cases check-cases bench lint function mutants coverage early check-floorplan signoff release check-top check-views check-view-sdc copy-views view-tables decap-capacitance allocator-order check-eco-markers clean
 
 all: check
 
 include flow/flow.mk
 
 # Check everything that CI runs
-check: test-model test-sram-models four-state check-cases bench lint function mutants coverage place early check-floorplan check-columns check-top check-eco-markers
+check: test-model test-sram-models four-state fabric-reset-order check-cases bench lint function mutants coverage place early check-floorplan check-columns check-top check-eco-markers
 
 # Test the reference model
 test-model:
@@ -31,6 +31,14 @@ four-state:
 	  $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 	vvp -n build/four_state/tb | tee build/four_state/run.log
 	grep -q "^1 passed, 0 failed" build/four_state/run.log
+
+# Pulse fabric_rst_n alone with each synchronizer in turn resolving late
+fabric-reset-order:
+	mkdir -p build/fabric_reset_order
+	iverilog -g2012 -o build/fabric_reset_order/tb -s fabric_reset_order_tb tests/fabric_reset_order_tb.sv sim/*.sv \
+	  $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+	vvp -n build/fabric_reset_order/tb | tee build/fabric_reset_order/run.log
+	grep -q "^[1-9][0-9]* passed, 0 failed" build/fabric_reset_order/run.log
 
 # Shift every scan chain of the gate-level netlist
 scan-shift: NETLIST ?= build/flow/6_final.v
