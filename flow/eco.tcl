@@ -2,7 +2,9 @@
 
 source flow/settings.tcl
 set_thread_count $threads
-read_db $flow_dir/5_2_route.odb
+# The clock ECO's database, where it moved a buffer, else the routed one
+set base [setting ECO_BASE 5_2_route]
+read_db $flow_dir/$base.odb
 set block [ord::get_db_block]
 source flow/corners.tcl
 source flow/port_buffers.tcl
@@ -14,8 +16,8 @@ source flow/port_clocks.tcl
 # runs sign-off's timing on 5_2_route.odb and names its SPEF of each corner in
 # ECO_SPEF_SLOW and ECO_SPEF_FAST; the repair below works on those. Both
 # summaries are printed, so that the gap is on record for every run.
-read_spef -corner slow $flow_dir/5_2_route.spef
-read_spef -corner fast $flow_dir/5_2_route.spef
+read_spef -corner slow $flow_dir/$base.spef
+read_spef -corner fast $flow_dir/$base.spef
 progress [format "Routed, flow extraction: $timing_format" {*}[timing_summary]]
 foreach corner {slow fast} {
     set spef [setting ECO_SPEF_[string toupper $corner] ""]
@@ -38,7 +40,7 @@ progress [format "Clock pins over 60 ps of slew (slow, extracted): %d of %d, wor
 # the supply (4 on M3 beside VSS in run route-third). Those nets are routed again
 # below.
 set marked {}
-set channel [open $flow_dir/5_2_route_drc.rpt]
+set channel [open $flow_dir/${base}_drc.rpt]
 foreach line [split [read $channel] \n] {
     if {![regexp {^\s*srcs:} $line]} continue
     foreach source [regexp -all -inline {net:\S+} $line] {

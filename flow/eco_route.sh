@@ -2,7 +2,8 @@
 # Ray engine ECO route with retries
 
 flow_dir=${FLOW_DIR:-build/flow}
-rm -f "$flow_dir/5_3_eco_extra_nets.txt"
+stem=${ECO_ROUTE_STEM:-5_3_eco}
+rm -f "$flow_dir/${stem}_extra_nets.txt"
 for attempt in 1 2 3 4; do
     echo "ECO route, attempt $attempt"
     ${OPENROAD:-openroad} -no_init -threads "${THREADS:-4}" -exit flow/eco_route.tcl

@@ -2,7 +2,8 @@
 
 source flow/settings.tcl
 set_thread_count $threads
-read_db $flow_dir/5_3_eco_edit.odb
+set stem [setting ECO_ROUTE_STEM 5_3_eco]
+read_db $flow_dir/${stem}_edit.odb
 set block [ord::get_db_block]
 set start_time [clock seconds]
 proc progress {message} {
@@ -18,13 +19,13 @@ proc read_names {path} {
     close $channel
     return $names
 }
-if {![file exists $flow_dir/5_3_eco_nets.txt]} { error "no list of ECO nets in $flow_dir" }
-set changed [read_names $flow_dir/5_3_eco_nets.txt]
-set stripped [read_names $flow_dir/5_3_eco_extra_nets.txt]
+if {![file exists $flow_dir/${stem}_nets.txt]} { error "no list of ECO nets in $flow_dir" }
+set changed [read_names $flow_dir/${stem}_nets.txt]
+set stripped [read_names $flow_dir/${stem}_extra_nets.txt]
 progress "ECO nets to route: [llength $changed], nets stripped after DRT-1231: [llength $stripped]"
 if {[llength $changed] == 0} {
-    write_db $flow_dir/5_3_eco.odb
-    progress "Wrote $flow_dir/5_3_eco.odb: no net changed, no route needed"
+    write_db $flow_dir/${stem}.odb
+    progress "Wrote $flow_dir/${stem}.odb: no net changed, no route needed"
     exit
 }
 
@@ -68,7 +69,7 @@ progress "Lifted the non-default rules of [llength $rules] nets for the route"
 # net or cell or lies within 5 um of an ECO cell. Sign-off's DRC judges the rest.
 set iterations [setting ECO_ROUTE_ITERATIONS 8]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {[catch {detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_iter $iterations -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $flow_dir/${stem}_drc.rpt -droute_end_iter $iterations -verbose 1} message]} {
     if {![string match *DRT-1231* $message]} { error $message }
     set found ""
     foreach token [split $message " \t\n'\"()"] {
@@ -81,7 +82,7 @@ if {[catch {detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_ite
         break
     }
     if {$found eq "" || $found in $stripped} { error "DRT-1231 without a net to strip: $message" }
-    set channel [open $flow_dir/5_3_eco_extra_nets.txt a]
+    set channel [open $flow_dir/${stem}_extra_nets.txt a]
     puts $channel $found
     close $channel
     progress "DRT-1231 on $token: net $found is stripped for the next attempt"
@@ -90,8 +91,8 @@ if {[catch {detailed_route -output_drc $flow_dir/5_3_eco_drc.rpt -droute_end_ite
 
 # Sort the markers into those of the ECO and the rest
 set dbu [$block getDbUnitsPerMicron]
-set channel [open $flow_dir/5_3_eco_cell_boxes.txt w]
-foreach name [read_names $flow_dir/5_3_eco_cells.txt] {
+set channel [open $flow_dir/${stem}_cell_boxes.txt w]
+foreach name [read_names $flow_dir/${stem}_cells.txt] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "ECO cell $name not found" }
     set box [$inst getBBox]
@@ -99,11 +100,11 @@ foreach name [read_names $flow_dir/5_3_eco_cells.txt] {
         [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 close $channel
-set channel [open $flow_dir/5_3_eco_all_nets.txt w]
+set channel [open $flow_dir/${stem}_all_nets.txt w]
 foreach name [concat $changed $stripped] { puts $channel $name }
 close $channel
-if {[catch {exec [setting PYTHON python3] flow/eco_markers.py --report $flow_dir/5_3_eco_drc.rpt \
-        --nets $flow_dir/5_3_eco_all_nets.txt --cells $flow_dir/5_3_eco_cell_boxes.txt} output]} {
+if {[catch {exec [setting PYTHON python3] flow/eco_markers.py --report $flow_dir/${stem}_drc.rpt \
+        --nets $flow_dir/${stem}_all_nets.txt --cells $flow_dir/${stem}_cell_boxes.txt} output]} {
     puts $output
     error "the ECO route left markers on its own nets or cells, or its report could not be read"
 }
@@ -120,5 +121,5 @@ filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L
     FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-write_db $flow_dir/5_3_eco.odb
-progress "Wrote $flow_dir/5_3_eco.odb"
+write_db $flow_dir/${stem}.odb
+progress "Wrote $flow_dir/${stem}.odb"

@@ -23,7 +23,7 @@ CTS_INPUTS = flow/settings.tcl flow/cts.tcl flow/clock_slew.tcl flow/clock_leave
 	flow/shift_hold.sdc $(SHIFT_SDC)
 GRT_INPUTS = flow/settings.tcl flow/corners.tcl flow/grt.tcl flow/clock_slew.tcl flow/port_buffers.tcl flow/port_clocks.tcl $(FUNC_SDC)
 ROUTE_INPUTS = flow/settings.tcl flow/route.tcl flow/route_env.mk
-ECO_INPUTS = flow/settings.tcl flow/corners.tcl flow/clock_slew.tcl flow/extract.tcl flow/eco.tcl flow/hold_vt_swap.tcl flow/port_buffers.tcl \
+ECO_INPUTS = flow/settings.tcl flow/corners.tcl flow/clock_slew.tcl flow/extract.tcl flow/eco.sh flow/eco_clock.tcl flow/eco.tcl flow/hold_vt_swap.tcl flow/port_buffers.tcl \
 	flow/port_clocks.tcl $(FUNC_SDC) flow/eco_shift.tcl flow/shift_hold.sdc $(SHIFT_SDC) flow/eco_route.tcl flow/eco_route.sh flow/eco_markers.py flow/route_env.mk
 FINAL_INPUTS = flow/settings.tcl flow/corners.tcl flow/final.tcl $(FUNC_SDC)
 GDS_INPUTS = flow/gds.py
@@ -129,6 +129,7 @@ check-route-repeat: route
 # variable. It exits 1 while slack misses, so only an exit above 1 stops the
 # stage, and the SPEF of both corners must exist.
 ROUTE_SIGNOFF := build/signoff/route
+CLOCK_SIGNOFF := build/signoff/clock
 ROUTE_TIMING_INPUTS = signoff/ray_engine.toml signoff/ray_engine.limits.toml $(FUNC_SDC) $(SHIFT_SDC)
 route-timing: route
 	$(call run_stage,route_timing,$(FLOW_DIR),$(FLOW_DIR)/route.sha256 $(ROUTE_TIMING_INPUTS),\
@@ -138,17 +139,15 @@ route-timing: route
 	@grep -E '^(PASS|FAIL|ERROR|OPEN) ' $(FLOW_DIR)/route_timing.log || true
 
 # Repair the last misses on sign-off's parasitics
-# The flow's own extraction is read first, so that the log keeps the gap between
-# the two. A second session repairs the scan_in paths in the shift mode, which
-# the func constraints hold by case analysis.
+# A tree buffer whose loads read over the slew limit is first moved to them and
+# its nets routed again, and sign-off's parasitics are read again for the
+# repair. The flow's own extraction is read first, so that the log keeps the gap
+# between the two. A second session repairs the scan_in paths in the shift mode,
+# which the func constraints hold by case analysis.
 eco: route-timing
 	$(call run_stage,eco,$(FLOW_DIR),$(FLOW_DIR)/route_timing.sha256 $(ECO_INPUTS),\
-		$(FLOW_DIR)/5_3_eco.odb,( $(OPENROAD) -no_init -threads $(THREADS) -exit flow/extract.tcl \
-		&& ECO_SPEF_SLOW=$(ROUTE_SIGNOFF)/parasitics/SS.spef ECO_SPEF_FAST=$(ROUTE_SIGNOFF)/parasitics/FF.spef \
-		$(MEASURE) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco.tcl \
-		&& ECO_SPEF_SLOW=$(ROUTE_SIGNOFF)/parasitics/SS.spef ECO_SPEF_FAST=$(ROUTE_SIGNOFF)/parasitics/FF.spef \
-		$(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco_shift.tcl \
-		&& $(ROUTE_ENV) OPENROAD=$(OPENROAD) $(MEASURE) flow/eco_route.sh ))
+		$(FLOW_DIR)/5_3_eco.odb,OPENROAD=$(OPENROAD) ROUTE_SIGNOFF=$(ROUTE_SIGNOFF) CLOCK_SIGNOFF=$(CLOCK_SIGNOFF) \
+		ROUTE_MALLOC=$(ROUTE_MALLOC) ROUTE_MALLOC_CONF=$(ROUTE_MALLOC_CONF) flow/eco.sh)
 
 final: eco
 	$(call run_stage,final,$(FLOW_DIR),$(FLOW_DIR)/eco.sha256 $(FINAL_INPUTS),\
