@@ -421,7 +421,12 @@ Timing repair after routing
 
 The ECO stage is the flow's last timing repair on the routed database, not a
 requested change of function. It works on the routed database with sign-off's parasitics of
-both corners. Hold misses are first mended by Vt swaps, which move no cell and
+both corners. The tree stage checks the slew at register clock pins only, so
+the ECO first looks at every tree buffer's loads. A buffer whose loads read
+over 300 ps (the cells' limit is 320 ps) is moved to the middle of its loads,
+legalized alone and its two nets routed again, and sign-off's parasitics are
+read afresh, because the move shifts the clock of every register below it.
+Hold misses are first mended by Vt swaps, which move no cell and
 change no wire, in the ``func`` mode and then in the ``shift`` mode. An
 endpoint that the swaps leave under 6 ps of hold gets a delay cell (HB1 to
 HB4) by ``insert_buffer`` on its data pin, placed beside the pin. The
