@@ -32,47 +32,47 @@ set_timing_derate -late -cell_delay 1.10 $macros
 
 # Port budgets from the clock pins
 # The budgets count from the block's mean register arrival, which at SS is
-# 170.96 ps for fabric_clk and 358.79 ps for core_clk. Sign-off times them from
+# 181.97 ps for fabric_clk and 350.10 ps for core_clk. Sign-off times them from
 # the register nearest that mean. The delays below are the budgets with that
 # register's clock arrival added to each input delay and taken from each output
 # delay, the late arrival for -max and the early one for -min:
-#   fabric_clk  156.71 ps early,  185.20 ps late at u_fifo.g_entry[4].word[120]$_DFF_P_/CLK
-#   core_clk    333.96 ps early,  383.63 ps late at u_endpoints.g_link[0].active_position[86]$_DFF_P_/CLK
+#   fabric_clk  167.60 ps early,  196.35 ps late at u_fifo.g_entry[3].word[1]$_DFF_P_/CLK
+#   core_clk    325.65 ps early,  374.55 ps late at u_range.output_side[4]$_DFF_P_/CLK
 # The arrivals are those of the built tree, so the clocks are propagated.
 set_propagated_clock [all_clocks]
 
 # fabric_clk: input stream
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock fabric_clk -max 1285.20 $stream_inputs
-set_input_delay -clock fabric_clk -min 156.71 $stream_inputs
-set_output_delay -clock fabric_clk -max 914.80 [get_ports s_axis_tready]
-set_output_delay -clock fabric_clk -min -156.71 [get_ports s_axis_tready]
+set_input_delay -clock fabric_clk -max 1296.35 $stream_inputs
+set_input_delay -clock fabric_clk -min 167.60 $stream_inputs
+set_output_delay -clock fabric_clk -max 903.65 [get_ports s_axis_tready]
+set_output_delay -clock fabric_clk -min -167.60 [get_ports s_axis_tready]
 
 # core_clk: tap stream and tick
 set core_inputs [get_ports {m_axis_tready tick}]
 set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
-set_input_delay -clock core_clk -max 743.63 $core_inputs
-set_input_delay -clock core_clk -min 333.96 $core_inputs
-set_output_delay -clock core_clk -max -23.63 $core_outputs
-set_output_delay -clock core_clk -min -333.96 $core_outputs
+set_input_delay -clock core_clk -max 734.55 $core_inputs
+set_input_delay -clock core_clk -min 325.65 $core_inputs
+set_output_delay -clock core_clk -max -14.55 $core_outputs
+set_output_delay -clock core_clk -min -325.65 $core_outputs
 
 # Scan outputs
 # Only the tester samples scan_out, in the shift mode, whose constraints give
 # the pins their budget. Each chain ends on a core_clk flop (the scan stitch
 # stops otherwise), so the pins get a zero output delay on core_clk, which keeps
 # them constrained for check_setup.
-set_output_delay -clock core_clk -max -383.63 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -333.96 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -max -374.55 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -325.65 [get_ports {scan_out[*]}]
 # Nothing receives scan_out in this mode, and the limits give it no budget
 # here: its paths are false, so the chain ends are no port registers.
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Reset pins
 # The pins get a zero arrival on their own clock only so that their bounded paths count as constrained.
-set_input_delay -clock core_clk -max 383.63 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 333.96 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk -max 185.20 [get_ports fabric_rst_n]
-set_input_delay -clock fabric_clk -min 156.71 [get_ports fabric_rst_n]
+set_input_delay -clock core_clk -max 374.55 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 325.65 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 196.35 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 167.60 [get_ports fabric_rst_n]
 # core_rst_n is asynchronous and reaches only the first stage of its synchronizer. Bound the wire to one core period.
 set_max_delay 904.2 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_resets.u_core_pin.stage1*/D]
 # The synchronizer takes core_rst_n at any phase, so the pin has no hold requirement.
@@ -84,10 +84,13 @@ set_false_path -hold -from [get_ports fabric_rst_n] -to [get_pins u_resets.u_fab
 
 # Crossings into core_clk
 # Gray write pointer. One core period of skew keeps a single pointer step in each core cycle at the synchronizer.
+# Its reset to zero is no Gray step. It comes only while the fabric side sees the read side's hold, and the read
+# side stays in reset until the synchronized pointer reads zero.
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_pins u_fifo.u_write_sync.stage1*/D]
 # The write pointer synchronizer has no hold requirement.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins u_fifo.u_write_sync.stage1*/D]
 # FIFO word select. An entry holds still from its write until its pointer has passed the synchronizer, two core cycles at least, so one core period is a safe bound.
+# Across a fabric reset no entry is read, since the read side stays in reset until the synchronized write pointer reads zero.
 set_max_delay 904.2 -ignore_clock_latency -from [get_cells u_fifo.g_entry*.word*] -to [get_clocks core_clk]
 # The selected entry is stable when the read side samples it, so it has no hold requirement.
 set_false_path -hold -from [get_cells u_fifo.g_entry*.word*] -to [get_clocks core_clk]
@@ -101,7 +104,7 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins u_resets.u_pack
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_fifo.u_read_sync.stage1*/D]
 # The read pointer synchronizer has no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_fifo.u_read_sync.stage1*/D]
-# packet_rst seen back by the fabric side. It is a level, so one core period is ample.
+# The FIFO read side's hold seen back by the fabric side, where it resets the write pointer. It is a level, so one core period is ample.
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_resets.u_packet_seen.stage1*/D]
 # The acknowledge synchronizer has no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_resets.u_packet_seen.stage1*/D]

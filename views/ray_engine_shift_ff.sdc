@@ -30,12 +30,12 @@ set_timing_derate -late -cell_delay 1.10 $macros
 
 # Port budgets from the clock pins
 # The budgets count from the block's mean register arrival, which at FF is
-# 106.30 ps for fabric_clk and 221.86 ps for core_clk. Sign-off times them from
+# 108.86 ps for fabric_clk and 216.28 ps for core_clk. Sign-off times them from
 # the register nearest that mean. The delays below are the budgets with that
 # register's clock arrival added to each input delay and taken from each output
 # delay, the late arrival for -max and the early one for -min:
-#   fabric_clk   99.69 ps early,  113.24 ps late at u_fifo.write_binary[1]$_SDFFE_PP0P_/CLK
-#   core_clk    207.50 ps early,  236.20 ps late at spare_13_sdfh_0/CLK
+#   fabric_clk  100.42 ps early,  115.02 ps late at spare_40_sdfh_0/CLK
+#   core_clk    202.80 ps early,  229.81 ps late at u_decoder.cluster_written[29]$_SDFFE_PP0P_/CLK
 # The arrivals are those of the built tree, so the clocks are propagated.
 set_propagated_clock [all_clocks]
 
@@ -44,36 +44,36 @@ set_propagated_clock [all_clocks]
 # scan flops, whose paths stay timed with scan_en high, and the outputs follow the
 # shifting flops, so both are timed as in the functional mode.
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock fabric_clk -max 1213.24 $stream_inputs
-set_input_delay -clock fabric_clk -min 99.69 $stream_inputs
+set_input_delay -clock fabric_clk -max 1215.02 $stream_inputs
+set_input_delay -clock fabric_clk -min 100.42 $stream_inputs
 set core_inputs [get_ports {m_axis_tready tick}]
-set_input_delay -clock core_clk -max 596.20 $core_inputs
-set_input_delay -clock core_clk -min 207.50 $core_inputs
-set_output_delay -clock fabric_clk -max 986.76 [get_ports s_axis_tready]
-set_output_delay -clock fabric_clk -min -99.69 [get_ports s_axis_tready]
+set_input_delay -clock core_clk -max 589.81 $core_inputs
+set_input_delay -clock core_clk -min 202.80 $core_inputs
+set_output_delay -clock fabric_clk -max 984.98 [get_ports s_axis_tready]
+set_output_delay -clock fabric_clk -min -100.42 [get_ports s_axis_tready]
 set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
-set_output_delay -clock core_clk -max 123.80 $core_outputs
-set_output_delay -clock core_clk -min -207.50 $core_outputs
+set_output_delay -clock core_clk -max 130.19 $core_outputs
+set_output_delay -clock core_clk -min -202.80 $core_outputs
 
 # Scan ports
 # The chains are stitched after synthesis and may run in either domain, so each scan port is timed against both clocks.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -clock core_clk -max 2736.20 $scan_inputs
-set_input_delay -clock core_clk -min 207.50 $scan_inputs
-set_input_delay -clock fabric_clk -max 2613.24 -add_delay $scan_inputs
-set_input_delay -clock fabric_clk -min 99.69 -add_delay $scan_inputs
-set_output_delay -clock core_clk -max 2263.80 $scan_outputs
-set_output_delay -clock core_clk -min -207.50 $scan_outputs
-set_output_delay -clock fabric_clk -max 2386.76 -add_delay $scan_outputs
-set_output_delay -clock fabric_clk -min -99.69 -add_delay $scan_outputs
+set_input_delay -clock core_clk -max 2729.81 $scan_inputs
+set_input_delay -clock core_clk -min 202.80 $scan_inputs
+set_input_delay -clock fabric_clk -max 2615.02 -add_delay $scan_inputs
+set_input_delay -clock fabric_clk -min 100.42 -add_delay $scan_inputs
+set_output_delay -clock core_clk -max 2270.19 $scan_outputs
+set_output_delay -clock core_clk -min -202.80 $scan_outputs
+set_output_delay -clock fabric_clk -max 2384.98 -add_delay $scan_outputs
+set_output_delay -clock fabric_clk -min -100.42 -add_delay $scan_outputs
 
 # Reset pins
 # The pins get a zero arrival on their own clock only so that their bounded paths count as constrained.
-set_input_delay -clock core_clk -max 236.20 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 207.50 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk -max 113.24 [get_ports fabric_rst_n]
-set_input_delay -clock fabric_clk -min 99.69 [get_ports fabric_rst_n]
+set_input_delay -clock core_clk -max 229.81 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 202.80 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 115.02 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 100.42 [get_ports fabric_rst_n]
 # core_rst_n is asynchronous and reaches only the first stage of its synchronizer. Bound the wire to one core period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_resets.u_core_pin.stage1*/D]
 # The synchronizer takes core_rst_n at any phase, so the pin has no hold requirement.
@@ -92,11 +92,14 @@ set_false_path -hold -from [get_ports fabric_rst_n] -to [get_pins u_resets.u_fab
 # sign-off read all 474 hold misses of this mode at SS on these paths, the worst
 # -245.8 ps. The crossing keeps the functional mode's bound: an entry holds still from
 # its write until its pointer has passed the synchronizer, two core cycles at least,
-# so one core period is a safe bound.
+# so one core period is a safe bound. Across a fabric reset no entry is read, since the
+# read side stays in reset until the synchronized write pointer reads zero.
 set_max_delay 10000 -ignore_clock_latency -from [get_cells u_fifo.g_entry*.word*] -to [get_clocks core_clk]
 # The entries have no hold requirement against core_clk, as in the functional mode.
 set_false_path -hold -from [get_cells u_fifo.g_entry*.word*] -to [get_clocks core_clk]
 # Gray write pointer. One core period of skew keeps a single pointer step in each core cycle at the synchronizer.
+# Its reset to zero is no Gray step. It comes only while the fabric side sees the read side's hold, and the read
+# side stays in reset until the synchronized pointer reads zero.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_pins u_fifo.u_write_sync.stage1*/D]
 # The write pointer synchronizer has no hold requirement.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins u_fifo.u_write_sync.stage1*/D]
@@ -110,7 +113,7 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins u_resets.u_pack
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_fifo.u_read_sync.stage1*/D]
 # The read pointer synchronizer has no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_fifo.u_read_sync.stage1*/D]
-# packet_rst seen back by the fabric side. It is a level, so one core period is ample.
+# The FIFO read side's hold seen back by the fabric side, where it resets the write pointer. It is a level, so one core period is ample.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_resets.u_packet_seen.stage1*/D]
 # The acknowledge synchronizer has no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_resets.u_packet_seen.stage1*/D]

@@ -30,12 +30,12 @@ set_timing_derate -late -cell_delay 1.10 $macros
 
 # Port budgets from the clock pins
 # The budgets count from the block's mean register arrival, which at SS is
-# 181.80 ps for fabric_clk and 349.76 ps for core_clk. Sign-off times them from
+# 186.10 ps for fabric_clk and 340.19 ps for core_clk. Sign-off times them from
 # the register nearest that mean. The delays below are the budgets with that
 # register's clock arrival added to each input delay and taken from each output
 # delay, the late arrival for -max and the early one for -min:
-#   fabric_clk  169.40 ps early,  194.51 ps late at u_resets.packet_request$_SDFFE_PP1P_/CLK
-#   core_clk    326.38 ps early,  372.95 ps late at u_sequencer.sweep_address[6]$_SDFFE_PP0P_/CLK
+#   fabric_clk  172.77 ps early,  199.44 ps late at spare_40_sdfh_0/CLK
+#   core_clk    316.84 ps early,  363.30 ps late at spare_82_sdfh_0/CLK
 # The arrivals are those of the built tree, so the clocks are propagated.
 set_propagated_clock [all_clocks]
 
@@ -44,36 +44,36 @@ set_propagated_clock [all_clocks]
 # scan flops, whose paths stay timed with scan_en high, and the outputs follow the
 # shifting flops, so both are timed as in the functional mode.
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock fabric_clk -max 1294.51 $stream_inputs
-set_input_delay -clock fabric_clk -min 169.40 $stream_inputs
+set_input_delay -clock fabric_clk -max 1299.44 $stream_inputs
+set_input_delay -clock fabric_clk -min 172.77 $stream_inputs
 set core_inputs [get_ports {m_axis_tready tick}]
-set_input_delay -clock core_clk -max 732.95 $core_inputs
-set_input_delay -clock core_clk -min 326.38 $core_inputs
-set_output_delay -clock fabric_clk -max 905.49 [get_ports s_axis_tready]
-set_output_delay -clock fabric_clk -min -169.40 [get_ports s_axis_tready]
+set_input_delay -clock core_clk -max 723.30 $core_inputs
+set_input_delay -clock core_clk -min 316.84 $core_inputs
+set_output_delay -clock fabric_clk -max 900.56 [get_ports s_axis_tready]
+set_output_delay -clock fabric_clk -min -172.77 [get_ports s_axis_tready]
 set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
-set_output_delay -clock core_clk -max -12.95 $core_outputs
-set_output_delay -clock core_clk -min -326.38 $core_outputs
+set_output_delay -clock core_clk -max -3.30 $core_outputs
+set_output_delay -clock core_clk -min -316.84 $core_outputs
 
 # Scan ports
 # The chains are stitched after synthesis and may run in either domain, so each scan port is timed against both clocks.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -clock core_clk -max 2872.95 $scan_inputs
-set_input_delay -clock core_clk -min 326.38 $scan_inputs
-set_input_delay -clock fabric_clk -max 2694.51 -add_delay $scan_inputs
-set_input_delay -clock fabric_clk -min 169.40 -add_delay $scan_inputs
-set_output_delay -clock core_clk -max 2127.05 $scan_outputs
-set_output_delay -clock core_clk -min -326.38 $scan_outputs
-set_output_delay -clock fabric_clk -max 2305.49 -add_delay $scan_outputs
-set_output_delay -clock fabric_clk -min -169.40 -add_delay $scan_outputs
+set_input_delay -clock core_clk -max 2863.30 $scan_inputs
+set_input_delay -clock core_clk -min 316.84 $scan_inputs
+set_input_delay -clock fabric_clk -max 2699.44 -add_delay $scan_inputs
+set_input_delay -clock fabric_clk -min 172.77 -add_delay $scan_inputs
+set_output_delay -clock core_clk -max 2136.70 $scan_outputs
+set_output_delay -clock core_clk -min -316.84 $scan_outputs
+set_output_delay -clock fabric_clk -max 2300.56 -add_delay $scan_outputs
+set_output_delay -clock fabric_clk -min -172.77 -add_delay $scan_outputs
 
 # Reset pins
 # The pins get a zero arrival on their own clock only so that their bounded paths count as constrained.
-set_input_delay -clock core_clk -max 372.95 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 326.38 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk -max 194.51 [get_ports fabric_rst_n]
-set_input_delay -clock fabric_clk -min 169.40 [get_ports fabric_rst_n]
+set_input_delay -clock core_clk -max 363.30 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 316.84 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 199.44 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 172.77 [get_ports fabric_rst_n]
 # core_rst_n is asynchronous and reaches only the first stage of its synchronizer. Bound the wire to one core period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_resets.u_core_pin.stage1*/D]
 # The synchronizer takes core_rst_n at any phase, so the pin has no hold requirement.
@@ -92,11 +92,14 @@ set_false_path -hold -from [get_ports fabric_rst_n] -to [get_pins u_resets.u_fab
 # sign-off read all 474 hold misses of this mode at SS on these paths, the worst
 # -245.8 ps. The crossing keeps the functional mode's bound: an entry holds still from
 # its write until its pointer has passed the synchronizer, two core cycles at least,
-# so one core period is a safe bound.
+# so one core period is a safe bound. Across a fabric reset no entry is read, since the
+# read side stays in reset until the synchronized write pointer reads zero.
 set_max_delay 10000 -ignore_clock_latency -from [get_cells u_fifo.g_entry*.word*] -to [get_clocks core_clk]
 # The entries have no hold requirement against core_clk, as in the functional mode.
 set_false_path -hold -from [get_cells u_fifo.g_entry*.word*] -to [get_clocks core_clk]
 # Gray write pointer. One core period of skew keeps a single pointer step in each core cycle at the synchronizer.
+# Its reset to zero is no Gray step. It comes only while the fabric side sees the read side's hold, and the read
+# side stays in reset until the synchronized pointer reads zero.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_pins u_fifo.u_write_sync.stage1*/D]
 # The write pointer synchronizer has no hold requirement.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins u_fifo.u_write_sync.stage1*/D]
@@ -110,7 +113,7 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins u_resets.u_pack
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_fifo.u_read_sync.stage1*/D]
 # The read pointer synchronizer has no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_fifo.u_read_sync.stage1*/D]
-# packet_rst seen back by the fabric side. It is a level, so one core period is ample.
+# The FIFO read side's hold seen back by the fabric side, where it resets the write pointer. It is a level, so one core period is ample.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_resets.u_packet_seen.stage1*/D]
 # The acknowledge synchronizer has no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_resets.u_packet_seen.stage1*/D]
