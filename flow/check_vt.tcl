@@ -12,10 +12,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Swap every cell with an SLVT twin to it, for the bad-input run
-# SLVT_SWAP_ALL=1 makes a block that breaks the limit, in memory only.
+# SLVT_SWAP_ALL=1 makes a block that breaks the limit, in memory only. The
+# dont_touch spare cells keep their masters.
 if {[setting SLVT_SWAP_ALL 0]} {
     set swapped 0
     foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} { continue }
         set name [[$inst getMaster] getName]
         if {![regsub {_ASAP7_75t_[RL]$} $name {_ASAP7_75t_SL} twin_name]} { continue }
         set twin [$db findMaster $twin_name]
