@@ -4,7 +4,7 @@ Integration notes
 The emulator top carries four ray engines, each serving four links ahead of
 the fading convolution array. This page gives what the top needs to place,
 connect, clock, power and time one of them. Figures come from the views of
-release 1.2, the layout of run release-1.2 (record ``runs/release-1.2.rst``),
+release 1.3, the layout of run release-1.3 (record ``runs/release-1.3.rst``),
 unless another run is named; the tables in
 `View tables`_ are generated from the committed views.
 
@@ -87,10 +87,10 @@ database they were written from.
 
 Each mode has files of its own because ``scan_en``, held high in the ``shift``
 mode, changes the arcs of the clock gates: at SS the mean arrival of
-``core_clk`` is 358.8 ps in the ``func`` mode and 349.8 ps in the ``shift``
+``core_clk`` is 350.1 ps in the ``func`` mode and 340.2 ps in the ``shift``
 mode. Note that these means include the ``BUFx2_ASAP7_75t_R`` that the SDC
 sets as driving cell of every input, the clock pins included. The arrival
-files and the Liberty views count from the clock pin without it (317.8 ps).
+files and the Liberty views count from the clock pin without it (315.0 ps).
 
 Checks on the views
 ^^^^^^^^^^^^^^^^^^^
@@ -128,7 +128,7 @@ input that must make it fail:
   ``make check`` on the committed views, and in ``make check-views`` on the
   built ones.
 
-Results are in ``runs/release-1.2.rst``.
+Results are in ``runs/release-1.3.rst``.
 
 Clocks
 ------
@@ -146,8 +146,8 @@ them with ``set_max_delay -ignore_clock_latency``.
 
 Insertion delay from each clock pin to the block's registers and macros is
 in `Clock insertion`_ at SS and FF. The block's port budgets count from the
-mean arrival at its registers (317.8 ps for ``core_clk`` and 132.7 ps for
-``fabric_clk`` at SS; 211.3 ps and 89.6 ps at FF). Balance the top's
+mean arrival at its registers (315.0 ps for ``core_clk`` and 135.2 ps for
+``fabric_clk`` at SS; 207.6 ps and 91.5 ps at FF). Balance the top's
 registers that talk to an engine against that mean: a top register clocked at
 the same time as the engine's mean register sees the budgets below as they are
 written. ``views/ray_engine_CORNER_arrival.sdc`` gives the means as Tcl
@@ -221,8 +221,8 @@ Scan
 
 ============================  ==================================================
 Chains                        8, from ``scan_in[i]`` to ``scan_out[i]``
-Flops                         17,318 SDFH flops, 180 of them spare: chains 0
-                              to 5 of 2,165, chains 6 and 7 of 2,164
+Flops                         17,319 SDFH flops, 180 of them spare: chains 0
+                              to 6 of 2,165, chain 7 of 2,164
 Lockup latches                2, where chains 0 and 1 pass from ``fabric_clk`` to
                               ``core_clk``
 Inversion                     every flop passes QN to the next SI: a bit leaves
@@ -266,13 +266,12 @@ Supply pins            ``VDD`` and ``VSS`` on M9 only, 47 straps each, 0.4 um
 Block grid             M1 and M2 rails at 0.54 um, M8 straps 1.08 um apart
                        (covered by the M8 obstruction), M9 straps as above;
                        SRAM supply bars on M4 joined by M5 straps
-Power                  108.7 mW at TT in the func mode on sign-off's workload
-                       (test=workload, 9,666 ns of bench activity): 67.0 mW
-                       macros, 11.9 mW clock, 1.5 mW leakage (run
-                       release-1.2)
-Static IR drop         1.54% (10.8 mV) on VDD and 1.38% (9.6 mV) on VSS,
+Power                  108.9 mW at TT in the func mode on sign-off's workload
+                       (test=workload, 9,666 ns of bench activity; run
+                       release-1.3)
+Static IR drop         1.05% (7.3 mV) on VDD and 1.36% (9.5 mV) on VSS,
                        with ideal supplies on all 47 M9 straps of each net
-                       and 3 mW per SRAM macro (run release-1.2);
+                       and 3 mW per SRAM macro (run release-1.3);
                        the limit is 2% per rail
 =====================  ========================================================
 
@@ -330,14 +329,18 @@ Layers and keep-outs
 Known misses and weaknesses
 ---------------------------
 
-- Hold inside the block is +6.0 ps at SS and FF and +5.2 ps at TT in both
-  modes (run release-1.2). Flat timing of a top may read hold inside a block
-  a few ps worse than the block alone, so recheck the paths under 10 ps in the
-  top's flat timing. The ``scan_in`` paths have 29.6 ps or more at FF.
-- ``core_clk`` register skew is 104.0 ps at SS, over the 90 ps aimed at, and
-  its mean register arrival 358.8 ps against an aim of 350 ps (run
-  release-1.2). The 219 port registers sit 11.5 to 27.8 ps before the mean
-  register arrival at SS; the budgets hold with that included.
+- The layout of these views (run release-1.3) is not signed off: eight
+  clock pins of ``u_decoder``'s table write registers read 63.8 ps of slew at
+  TT against sign-off's 60 ps. Every other sign-off check passed. Release
+  1.2, the last signed-off layout, is of the RTL before the input-path
+  mends and does not match these views.
+- Hold inside the block is +21.9 ps at SS, +15.3 ps at TT and +2.5 ps at FF
+  in both modes (run release-1.3). Flat timing of a top may read hold inside
+  a block a few ps worse than the block alone, so recheck the paths under
+  10 ps in the top's flat timing.
+- ``core_clk`` register skew is 111.6 ps at SS, over the 90 ps aimed at, and
+  its mean register arrival 350.1 ps (run release-1.3). The port registers
+  lie within sign-off's port skew limits.
 - The SRAM models are typical only; timing through the macros is an estimate
   with a 10% derate.
 - The views model the ``func`` mode only, with nominal arcs. The early view is

@@ -1,6 +1,32 @@
 Release notes
 =============
 
+After release 1.2 (not released)
+--------------------------------
+
+The RTL after release 1.2 mends two defects of the input path, and run
+release-1.3 (record ``runs/release-1.3.rst``) lays it out. That layout is not
+signed off: sign-off failed on the slew of eight register clock pins (63.8 ps
+at TT against 60 ps), so there is no release 1.3 yet. The views in ``views/``
+are of that layout.
+
+What differs for the integrator
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- A control packet that sets ``run`` while a table is marked incomplete and a
+  cluster word waits in the holding register is held until the word is
+  written. It can follow the last cluster packet on the next beat.
+- A fabric reset alone resets the FIFO's write pointer only while the read
+  side is in reset, and the read side leaves its reset only once it has seen
+  that pointer at zero. ``s_axis_tready`` fell at the second fabric edge after
+  the pin fell and rose at the fifth to seventh after it rose, within the
+  figures of the interface. Reset the ``s_axis`` source with ``fabric_rst_n``.
+- The scan chains hold 17,319 flops (``u_fifo.read_hold`` is new): chains 0 to
+  6 of 2,165 and chain 7 of 2,164.
+- The mean register arrival in the arrival files is 315.0 ps for ``core_clk``
+  and 135.2 ps for ``fabric_clk`` at SS, and 207.6 and 91.5 ps at FF. The LEF
+  is unchanged.
+
 Release 1.2
 -----------
 

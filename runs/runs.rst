@@ -289,6 +289,15 @@ blank until the design is routed.
      - 0
      - 0 router markers, DRC and LVS pass
      - 59.63% of 256.176 x 172.800 um
+   * - release-1.3
+     - 9a80751 (to the route), cf5648f (ECO on)
+     - mended input path, from an empty ``build/``; SIGNOFF FAIL on clock pin slew only (63.8 ps at TT, 8 pins)
+     - +31.2 (sign-off, final)
+     - 0
+     - +21.9 (SS), +15.3 (TT), +2.5 (FF), both modes
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 59.31% of 256.176 x 172.800 um
 
 The records:
 
@@ -323,12 +332,13 @@ The records:
 - :doc:`route-tenth`
 - :doc:`eco-setup`
 - :doc:`release-1.2`
+- :doc:`release-1.3`
 
 
 The pictures (``place*.png``) are drawn from the placed database by the
 picture step of ``flow/place.tcl`` with ``flow/layout_image.py``: each cell in
 the colour of its unit and the macros in dark grey. ``place.png``,
-``route.png``, ``congestion.png`` and ``spares.png`` are from run release-1.2.
+``route.png``, ``congestion.png`` and ``spares.png`` are from run release-1.3.
 ``route.png`` is drawn from its final database by ``flow/route_picture.tcl``
 and ``flow/route_picture.py``: cells coloured by unit (gates numbered by
 synthesis take the unit of their nearest named neighbour and are drawn

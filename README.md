@@ -12,7 +12,7 @@ nine SRAM macros. The ports, packets and arithmetic are specified in
 
 ![Placed ray engine](runs/place.png)
 
-The picture shows the placed block of run release-1.2: the macros in dark grey, the vectoring
+The picture shows the placed block of run release-1.3: the macros in dark grey, the vectoring
 CORDIC register columns in red and pink, the range, gain, rotation and
 accumulate columns east of the pattern macros, and every other register in the
 colour of its unit.
@@ -24,41 +24,82 @@ Each figure names the run that gave it. The records are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | 904.2 ps | setup +24.3 ps at SS in the `func` mode (worst `u_geometry.link_4[0]` to `out_rx_x[33]`); TT +186.8 ps, FF +242.1 ps | release-1.2 |
-| Hold, routed and extracted | met in every mode and corner | +6.0 ps at SS, +5.2 ps at TT, +6.0 ps at FF in both the `func` and `shift` modes; the `scan_in` paths 29.6 ps or more at FF | release-1.2 |
-| Throughput (`update_cycles`) | at most 1,152 | 1,093 | release-1.2 (bench check) |
-| Cells | about 50,000 | 117,790 synthesized from the frozen RTL (N = 10); 129,413 standard cells without taps in the final database, 1,620 of them spares | release-1.2 |
+| Sign-off | SIGNOFF PASS | **not met**: SIGNOFF FAIL on the clock pin slew of 8 `u_decoder` write registers, 63.8 ps at TT against 60 ps; 28 checks pass | release-1.3 |
+| Core clock at SS, routed and extracted | 904.2 ps | setup +31.2 ps at SS in the `func` mode; TT +174.0 ps, FF +247.0 ps | release-1.3 |
+| Hold, routed and extracted | met in every mode and corner | +21.9 ps at SS, +15.3 ps at TT, +2.5 ps at FF in both the `func` and `shift` modes (aim 5 ps missed at FF) | release-1.3 |
+| Throughput (`update_cycles`) | at most 1,152 | 1,093 | release-1.3 (bench check) |
+| Cells | about 50,000 | 115,543 synthesized (N = 10); 127,605 standard cells without taps in the final database, 1,620 of them spares | release-1.3 |
 | `CORDIC_ITERATIONS` | 10 to 14 | 10 (106,289 cells at 12) | synth-first |
-| SLVT share | at most 35% | 4.58% of cells, 5.25% of cell area | release-1.2 |
-| Utilization, outline | 56% at 1.5:1 | 56.02% of a 256.176 x 172.800 um core in a 260.496 x 177.120 um die (46,139 um2) for the frozen netlist; 59.63% in the final database after the spares, the tree and repair (decap and fill not counted) | release-1.2 |
-| Bench coverage | 90% | 99.7% lines, 99.5% branches | release-1.2 (coverage check) |
-| Mutants | 85% and 70% | 93.3% and 90.0% | release-1.2 (mutants check) |
-| Scan | every flop in 8 chains | 17,318 flops (180 spare) in 8 chains of 2,164 or 2,165, ordered by clock group; `make scan-shift` passes all 8 chains on the final netlist; chain view in `views/` | release-1.2 |
-| Gate-level function | bench passes | 24 of 24 items on the synthesized and final netlists | release-1.2 |
-| Routing, DRC, LVS | sign-off | routed on M2 to M7 with 0 router markers; routing, DRC and LVS checks pass | release-1.2 |
-| Clock | skew aim 90 ps, mean arrival aim 350 ps at SS (review H2, H3) | missed: `core_clk` mean register arrival 358.8 ps at SS, 228.4 ps at FF; register skew 104.0 ps at SS; port registers 11.5 to 27.8 ps before the mean at SS; clock pin slew 50.8 ps; clocks check passes | release-1.2 |
-| Power, IR drop | sign-off | 108.7 mW on the workload at TT (11.9 mW clock, 1.46 mW leakage); static IR drop 1.54% (VDD) | release-1.2 |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | built by `make views gds`; LEF, Liberty, SDC, spare map and scan chain view committed in `views/`; hand-off SDC read in a bare `sta` with 1,644 port slacks within 0.5 ps; 1,108 port arcs within 2 ps or 2% of flat timing; 291 LEF pins on their GDS pins; four engines timed from the views with no miss | release-1.2 |
+| SLVT share | at most 35% | 4.57% of cells, 5.23% of cell area; `make final-vt` fails above 35% | release-1.3 |
+| Utilization, outline | 56% at 1.5:1 | the outline of the RTL freeze, 256.176 x 172.800 um core in a 260.496 x 177.120 um die (46,139 um2), 55.62% for this netlist; 59.31% in the final database after the spares, the tree and repair (decap and fill not counted) | release-1.3 |
+| Bench coverage | 90% | 99.7% lines, 99.5% branches | release-1.3 (coverage check) |
+| Mutants | 85% and 70% | 93.3% and 90.0% | release-1.3 (mutants check) |
+| Scan | every flop in 8 chains | 17,319 flops (180 spare) in 8 chains of 2,164 or 2,165, ordered by clock group; chain view in `views/` | release-1.3 |
+| Gate-level function | bench passes | 24 of 24 items on the synthesized and final netlists | release-1.3 |
+| Routing, DRC, LVS | sign-off | routed on M2 to M7 with 0 router markers; routing, DRC and LVS checks pass | release-1.3 |
+| Clock | skew aim 90 ps, mean arrival aim 350 ps at SS (review H2, H3); pin slew at most 60 ps at TT | `core_clk` mean register arrival 350.1 ps at SS, 222.4 ps at FF; register skew 111.6 ps at SS (missed); port skew within the limits; clock pin slew 63.8 ps at TT on 8 pins (fails) | release-1.3 |
+| Power, IR drop | sign-off | 108.9 mW on the workload at TT; static IR drop 1.05% (VDD), 1.36% (VSS) | release-1.3 |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | built by `make views gds` from the failed layout; LEF, Liberty, SDC, spare map and scan chain view committed in `views/`; hand-off SDC read in a bare `sta` with 1,648 port slacks within 0.5 ps; 1,108 port arcs within 2 ps or 2% of flat timing; 291 LEF pins on their GDS pins; four engines timed from the views with no miss | release-1.3 |
 
 ## Status
 
-The RTL is frozen at commit 0631d6d (record
-[runs/rtl-known-bits.rst](runs/rtl-known-bits.rst)).
+The RTL changed last at commit 9a80751, which mends two defects of the input
+path. The outline fixed at the RTL freeze (commit 0631d6d, record
+[runs/rtl-known-bits.rst](runs/rtl-known-bits.rst)) holds.
 
-Release 1.2 is commit 27c1e5d, the layout of run release-1.2 (record
-[runs/release-1.2.rst](runs/release-1.2.rst)). `make signoff THREADS=8` built
-it in one command from an empty `build/` at commit 2577ac6, beside the locked
-limits and testbench, in 4 h 18 min; its views were committed in ff93c91, and
-the sign-off run ended with SIGNOFF PASS (29 passed, `rebuilt` and `lock`
-among them; frozen, antenna, levels, faults and record not applicable) and
-wrote `runs/signoff.csv`. The own checks passed on the same database, each
-bad input failing as it must. `signoff/pending` is empty. The release run,
-`signoff run signoff/ray_engine.toml -j 8 --release` from a clean clone of
-commit 27c1e5d beside the locked files, ended with SIGNOFF PASS (30 passed;
-frozen, antenna, levels and faults not applicable), its 16 recorded figures
-equal to `runs/signoff.csv`. Release 1.1 (commit 4085584) does not rebuild
-its own layout from its commit (run rebuild-1.1); its records stay in
-`runs/`.
+Release 1.2 (commit 27c1e5d, record
+[runs/release-1.2.rst](runs/release-1.2.rst)) is the last signed-off
+release, a layout of the RTL before 9a80751. The layout of the mended RTL,
+run release-1.3 (record [runs/release-1.3.rst](runs/release-1.3.rst)), is
+not signed off. `make signoff THREADS=8` built it from an empty `build/` on a
+new machine, from commit 9a80751 up to the detailed route and from commit
+cf5648f, which added the ECO's clock buffer move, for the ECO onwards; no
+commit between them changed an input of a stage that had run. Its views were
+committed in d1437cc. The sign-off run ended with SIGNOFF FAIL: 28 checks
+passed, and `clocks` failed on the slew of 8 register clock pins (63.8 ps at
+TT against 60 ps). It wrote `runs/signoff.csv`. The own checks passed on the
+same database, each bad input failing as it must, the new SLVT check among
+them. No release run was made.
+
+## Release 1.3
+
+Release 1.3 mends two defects of the input path and lays the block out again
+from the mended RTL. Its release notes are in
+[doc/release_notes.rst](doc/release_notes.rst) and its record in
+[runs/release-1.3.rst](runs/release-1.3.rst).
+
+- **`run` right behind the last cluster packet:** a control packet that set
+  `run` on the beat after cluster 63 was refused in some clock phases,
+  because it was judged while the last cluster word still sat in the holding
+  register. The decoder now holds it until that word is written. Bench case
+  `run_after_clusters` (36 trials at stepped phases) fails on the old RTL and
+  passes now.
+- **Fabric reset alone:** the FIFO's write pointer and read side were reset
+  through two unordered synchronizers, so the decoder could read a stale
+  entry. The write pointer is now reset only while the read side is in reset,
+  and the read side leaves its reset only once it has seen the pointer at
+  zero (`u_fifo.read_hold`). `make fabric-reset-order` forces each
+  synchronizer in turn to resolve late: 55 failures on the old RTL, none now.
+- **SLVT check:** `make final-vt` fails above 35% SLVT on the final database
+  and runs in `make signoff`; a copy with every cell swapped to SLVT fails.
+- **Clock slew in the ECO:** a tree buffer whose loads read over 300 ps on
+  sign-off's parasitics is moved to its loads before the timing repair. On
+  this layout one buffer of `u_endpoints.g_link[1].record_clk` drove 13 leaf
+  buffers at up to 358.3 ps (limit 320 ps).
+- **Interface:** eleven gaps closed and the late-drain rule mended; the
+  `fabric_rst_n` minimum derived again (17.7 ns within 8 fabric cycles).
+
+Open in run release-1.3:
+
+* Sign-off fails on the clock pin slew of 8 `u_decoder` write registers
+  (63.8 ps at TT, limit 60 ps), on a leaf net that the routed database already
+  read at 65.7 ps at SS. The ECO mends only tree buffers' own loads; the leaf
+  needs a tighter slew target before the route or a move or split in the ECO.
+* Hold at FF is +2.5 ps, under its 5 ps aim, on link 1's `staged_record` to
+  `velocity` paths below the moved buffer.
+* `core_clk` register skew is 111.6 ps at SS, over its 90 ps aim.
+* The SRAM models are typical only; the views model nominal arcs.
+* `make check-route-repeat` and a release run were not run.
 
 ## Release 1.2
 
@@ -252,6 +293,8 @@ and checks the sorting of the ECO route's markers on good and bad inputs
 |---|---|
 | `make bench` | all bench cases with the project's own Verilator build |
 | `make four-state` | the partial-links case in Icarus, failing on any unknown output |
+| `make fabric-reset-order` | pulses `fabric_rst_n` alone in mid-traffic with each reset synchronizer in turn resolving late, in Icarus; fails on a stale FIFO read, a packet error or a changed table |
+| `make final-vt` | the SLVT share of the final database against 35%, then with every cell but the spares swapped to SLVT, which must fail |
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `route-timing`, `eco`, `final`, `gds` | one flow stage each, rerun only when its inputs' content changes; `route-timing` runs sign-off's parasitics and slack checks on the routed database, whose SPEF the ECO repairs on |
 | `make views` | the abstract LEF, netlists, SPEF, the late and early Liberty views, the clock arrival and the hand-off SDC of both modes for each corner, from the final database |
@@ -266,7 +309,7 @@ and checks the sorting of the ECO route's markers on good and bad inputs
 | `make decap-capacitance` | the decap cells' capacitance and leakage in ngspice, from the kit's cell netlists and models |
 | `make report-signoff` | utilization, SLVT share and clock arrival by domain of the final database |
 | `make clock-levels` | the `core_clk` tree of the final database broken down by level for its earliest, mean and latest register |
-| `make signoff` | builds to GDS and the views, then runs the own checks (`own-checks`: view checks, column check, figure report, clock levels, scan shift and four-state simulations) and the whole sign-off run with `--record` (`signoff-record`), side by side under `make -j` |
+| `make signoff` | builds to GDS and the views, then runs the own checks (`own-checks`: view checks, column check, spare check, SLVT check, figure report, clock levels, scan shift and four-state simulations) and the whole sign-off run with `--record` (`signoff-record`), side by side under `make -j` |
 | `make release` | the own checks, then `signoff run --release`, which records nothing and compares its figures with `runs/signoff.csv` |
 
 `build/` holds every result and is never committed.
