@@ -212,3 +212,11 @@ What is missed and open
 - No release run was made, and the views in ``views/`` are of this failed
   layout.
 - ``make check-route-repeat`` was not run.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit d6c7ce6, with an empty ``HOME`` and a
+bare ``PATH``, passed from 01:42 to 02:26 UTC, beside the own checks and the
+sign-off run: ``make check: 16 passed, 0 failed``. The commits after it change
+records and documents only.
