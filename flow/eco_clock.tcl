@@ -19,13 +19,24 @@ foreach corner {slow fast} {
 # a buffer that legalization left far from its loads drives one long net: in run
 # release-1.3 a buffer east of the ray tables fed 13 leaf buffers in the west
 # band, the farthest at 358 ps on sign-off's parasitics.
+#
+# A leaf buffer far from its registers breaks the clock pin limit instead: 60 ps
+# at the typical corner in sign-off. The tree and global-route stages read at
+# most 54.6 ps on estimated wires, but in run release-1.3 a leaf buffer of the
+# decoder's write registers stood 25 to 33 um west of its 11 loads, which read
+# 65.7 ps at the slow corner on sign-off's parasitics (63.8 ps at the typical
+# one). Such a buffer is moved to its loads too. The slow corner reads about 3%
+# over the typical one, so a limit of 56 ps here leaves about 5 ps below
+# sign-off's.
 set limit [setting ECO_CLOCK_SLEW_LIMIT 300.0]
+set leaf_limit [setting ECO_CLOCK_PIN_SLEW_LIMIT 56.0]
 set moves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     set worst 0.0
+    set clock_worst 0.0
     set loads {}
     foreach iterm [[$output getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -34,12 +45,18 @@ foreach inst [$block getInsts] {
         set slew [get_property $pin slew_max]
         if {$slew eq ""} { error "no slew at [get_full_name $pin]" }
         if {$slew > $worst} { set worst $slew }
+        if {[[$iterm getMTerm] getName] in {CLK clk} && $slew > $clock_worst} { set clock_worst $slew }
         lappend loads $load
     }
-    if {$worst > $limit} { lappend moves [list $inst $worst $loads] }
+    if {$worst > $limit} {
+        lappend moves [list $inst $worst $loads]
+    } elseif {$clock_worst > $leaf_limit} {
+        lappend moves [list $inst $clock_worst $loads]
+    }
 }
 if {[llength $moves] == 0} {
-    progress [format "No tree buffer drives a load over %.0f ps: nothing to move" $limit]
+    progress [format "No tree buffer drives a load over %.0f ps or a clock pin over %.0f ps: nothing to move" \
+        $limit $leaf_limit]
     exit
 }
 
@@ -73,6 +90,30 @@ foreach move $moves {
         [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $loads] $worst]
 }
 
+# Clear decap beside each buffer's new place
+# With the other cells locked, decap can fill every site near the loads: in a
+# trial of this stage the decoder's leaf buffer was legalized 16.5 um from the
+# middle of its loads. Decap within 3 um and one row of that middle is removed,
+# as for the scan_in delay cells.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach_x [expr {round(3.0 * $dbu)}]
+set reach_y [expr {round(0.3 * $dbu)}]
+set targets {}
+set removed_decap 0
+foreach inst $moved {
+    lassign [$inst getLocation] x y
+    lappend targets [list $inst $x $y]
+    foreach other [$block getInsts] {
+        if {![string match DECAP* [[$other getMaster] getName]]} continue
+        lassign [$other getLocation] dx dy
+        if {abs($dx - $x) <= $reach_x && abs($dy - $y) <= $reach_y} {
+            odb::dbInst_destroy $other
+            incr removed_decap
+        }
+    }
+}
+progress "Removed $removed_decap decap cells beside the buffers' new places"
+
 # Legalize the moved buffers alone
 set locked {}
 foreach inst [$block getInsts] {
@@ -83,9 +124,13 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-foreach inst $moved {
+foreach target $targets {
+    lassign $target inst x0 y0
     lassign [$inst getLocation] x y
-    progress [format "Placed %s at (%.1f, %.1f) um" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    set distance [expr {hypot($x - $x0, $y - $y0) / $dbu}]
+    progress [format "Placed %s at (%.1f, %.1f) um, %.1f um from the middle of its loads" \
+        [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $distance]
+    if {$distance > 5.0} { error "[$inst getName] was legalized $distance um from the middle of its loads" }
 }
 
 # Drop the wires of the moved buffers' nets and route them globally
