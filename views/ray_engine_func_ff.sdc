@@ -37,7 +37,7 @@ set_timing_derate -late -cell_delay 1.10 $macros
 # register's clock arrival added to each input delay and taken from each output
 # delay, the late arrival for -max and the early one for -min:
 #   fabric_clk  102.78 ps early,  120.08 ps late at u_fifo.g_entry[3].word[115]$_DFF_P_/CLK
-#   core_clk    207.27 ps early,  237.60 ps late at u_gain.product_qq_cross[0][28]$_DFF_P_/CLK
+#   core_clk    206.71 ps early,  238.17 ps late at u_endpoints.g_link[2].staged_record[332]$_DFF_P_/CLK
 # The arrivals are those of the built tree, so the clocks are propagated.
 set_propagated_clock [all_clocks]
 
@@ -51,26 +51,26 @@ set_output_delay -clock fabric_clk -min -102.78 [get_ports s_axis_tready]
 # core_clk: tap stream and tick
 set core_inputs [get_ports {m_axis_tready tick}]
 set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
-set_input_delay -clock core_clk -max 597.60 $core_inputs
-set_input_delay -clock core_clk -min 207.27 $core_inputs
-set_output_delay -clock core_clk -max 122.40 $core_outputs
-set_output_delay -clock core_clk -min -207.27 $core_outputs
+set_input_delay -clock core_clk -max 598.17 $core_inputs
+set_input_delay -clock core_clk -min 206.71 $core_inputs
+set_output_delay -clock core_clk -max 121.83 $core_outputs
+set_output_delay -clock core_clk -min -206.71 $core_outputs
 
 # Scan outputs
 # Only the tester samples scan_out, in the shift mode, whose constraints give
 # the pins their budget. Each chain ends on a core_clk flop (the scan stitch
 # stops otherwise), so the pins get a zero output delay on core_clk, which keeps
 # them constrained for check_setup.
-set_output_delay -clock core_clk -max -237.60 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -207.27 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -max -238.17 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -206.71 [get_ports {scan_out[*]}]
 # Nothing receives scan_out in this mode, and the limits give it no budget
 # here: its paths are false, so the chain ends are no port registers.
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Reset pins
 # The pins get a zero arrival on their own clock only so that their bounded paths count as constrained.
-set_input_delay -clock core_clk -max 237.60 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 207.27 [get_ports core_rst_n]
+set_input_delay -clock core_clk -max 238.17 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 206.71 [get_ports core_rst_n]
 set_input_delay -clock fabric_clk -max 120.08 [get_ports fabric_rst_n]
 set_input_delay -clock fabric_clk -min 102.78 [get_ports fabric_rst_n]
 # core_rst_n is asynchronous and reaches only the first stage of its synchronizer. Bound the wire to one core period.

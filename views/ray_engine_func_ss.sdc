@@ -32,12 +32,12 @@ set_timing_derate -late -cell_delay 1.10 $macros
 
 # Port budgets from the clock pins
 # The budgets count from the block's mean register arrival, which at SS is
-# 181.97 ps for fabric_clk and 350.10 ps for core_clk. Sign-off times them from
+# 181.97 ps for fabric_clk and 350.11 ps for core_clk. Sign-off times them from
 # the register nearest that mean. The delays below are the budgets with that
 # register's clock arrival added to each input delay and taken from each output
 # delay, the late arrival for -max and the early one for -min:
 #   fabric_clk  167.60 ps early,  196.35 ps late at u_fifo.g_entry[3].word[1]$_DFF_P_/CLK
-#   core_clk    325.65 ps early,  374.55 ps late at u_range.output_side[4]$_DFF_P_/CLK
+#   core_clk    325.07 ps early,  375.15 ps late at u_gain.product_qq_outer[11]$_DFF_P_/CLK
 # The arrivals are those of the built tree, so the clocks are propagated.
 set_propagated_clock [all_clocks]
 
@@ -51,26 +51,26 @@ set_output_delay -clock fabric_clk -min -167.60 [get_ports s_axis_tready]
 # core_clk: tap stream and tick
 set core_inputs [get_ports {m_axis_tready tick}]
 set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
-set_input_delay -clock core_clk -max 734.55 $core_inputs
-set_input_delay -clock core_clk -min 325.65 $core_inputs
-set_output_delay -clock core_clk -max -14.55 $core_outputs
-set_output_delay -clock core_clk -min -325.65 $core_outputs
+set_input_delay -clock core_clk -max 735.15 $core_inputs
+set_input_delay -clock core_clk -min 325.07 $core_inputs
+set_output_delay -clock core_clk -max -15.15 $core_outputs
+set_output_delay -clock core_clk -min -325.07 $core_outputs
 
 # Scan outputs
 # Only the tester samples scan_out, in the shift mode, whose constraints give
 # the pins their budget. Each chain ends on a core_clk flop (the scan stitch
 # stops otherwise), so the pins get a zero output delay on core_clk, which keeps
 # them constrained for check_setup.
-set_output_delay -clock core_clk -max -374.55 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -325.65 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -max -375.15 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -325.07 [get_ports {scan_out[*]}]
 # Nothing receives scan_out in this mode, and the limits give it no budget
 # here: its paths are false, so the chain ends are no port registers.
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Reset pins
 # The pins get a zero arrival on their own clock only so that their bounded paths count as constrained.
-set_input_delay -clock core_clk -max 374.55 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 325.65 [get_ports core_rst_n]
+set_input_delay -clock core_clk -max 375.15 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 325.07 [get_ports core_rst_n]
 set_input_delay -clock fabric_clk -max 196.35 [get_ports fabric_rst_n]
 set_input_delay -clock fabric_clk -min 167.60 [get_ports fabric_rst_n]
 # core_rst_n is asynchronous and reaches only the first stage of its synchronizer. Bound the wire to one core period.

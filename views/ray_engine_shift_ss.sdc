@@ -35,7 +35,7 @@ set_timing_derate -late -cell_delay 1.10 $macros
 # register's clock arrival added to each input delay and taken from each output
 # delay, the late arrival for -max and the early one for -min:
 #   fabric_clk  172.77 ps early,  199.44 ps late at spare_40_sdfh_0/CLK
-#   core_clk    316.84 ps early,  363.30 ps late at spare_82_sdfh_0/CLK
+#   core_clk    316.84 ps early,  363.31 ps late at spare_82_sdfh_0/CLK
 # The arrivals are those of the built tree, so the clocks are propagated.
 set_propagated_clock [all_clocks]
 
@@ -47,30 +47,30 @@ set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
 set_input_delay -clock fabric_clk -max 1299.44 $stream_inputs
 set_input_delay -clock fabric_clk -min 172.77 $stream_inputs
 set core_inputs [get_ports {m_axis_tready tick}]
-set_input_delay -clock core_clk -max 723.30 $core_inputs
+set_input_delay -clock core_clk -max 723.31 $core_inputs
 set_input_delay -clock core_clk -min 316.84 $core_inputs
 set_output_delay -clock fabric_clk -max 900.56 [get_ports s_axis_tready]
 set_output_delay -clock fabric_clk -min -172.77 [get_ports s_axis_tready]
 set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
-set_output_delay -clock core_clk -max -3.30 $core_outputs
+set_output_delay -clock core_clk -max -3.31 $core_outputs
 set_output_delay -clock core_clk -min -316.84 $core_outputs
 
 # Scan ports
 # The chains are stitched after synthesis and may run in either domain, so each scan port is timed against both clocks.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -clock core_clk -max 2863.30 $scan_inputs
+set_input_delay -clock core_clk -max 2863.31 $scan_inputs
 set_input_delay -clock core_clk -min 316.84 $scan_inputs
 set_input_delay -clock fabric_clk -max 2699.44 -add_delay $scan_inputs
 set_input_delay -clock fabric_clk -min 172.77 -add_delay $scan_inputs
-set_output_delay -clock core_clk -max 2136.70 $scan_outputs
+set_output_delay -clock core_clk -max 2136.69 $scan_outputs
 set_output_delay -clock core_clk -min -316.84 $scan_outputs
 set_output_delay -clock fabric_clk -max 2300.56 -add_delay $scan_outputs
 set_output_delay -clock fabric_clk -min -172.77 -add_delay $scan_outputs
 
 # Reset pins
 # The pins get a zero arrival on their own clock only so that their bounded paths count as constrained.
-set_input_delay -clock core_clk -max 363.30 [get_ports core_rst_n]
+set_input_delay -clock core_clk -max 363.31 [get_ports core_rst_n]
 set_input_delay -clock core_clk -min 316.84 [get_ports core_rst_n]
 set_input_delay -clock fabric_clk -max 199.44 [get_ports fabric_rst_n]
 set_input_delay -clock fabric_clk -min 172.77 [get_ports fabric_rst_n]
