@@ -4,7 +4,7 @@ Integration notes
 The emulator top carries four ray engines, each serving four links ahead of
 the fading convolution array. This page gives what the top needs to place,
 connect, clock, power and time one of them. Figures come from the views of
-release 1.3, the layout of run release-1.3 (record ``runs/release-1.3.rst``),
+release 1.3, the layout of run leaf-move (record ``runs/leaf-move.rst``),
 unless another run is named; the tables in
 `View tables`_ are generated from the committed views.
 
@@ -128,7 +128,7 @@ input that must make it fail:
   ``make check`` on the committed views, and in ``make check-views`` on the
   built ones.
 
-Results are in ``runs/release-1.3.rst``.
+Results are in ``runs/leaf-move.rst``.
 
 Clocks
 ------
@@ -268,10 +268,10 @@ Block grid             M1 and M2 rails at 0.54 um, M8 straps 1.08 um apart
                        SRAM supply bars on M4 joined by M5 straps
 Power                  108.9 mW at TT in the func mode on sign-off's workload
                        (test=workload, 9,666 ns of bench activity; run
-                       release-1.3)
+                       leaf-move)
 Static IR drop         1.05% (7.3 mV) on VDD and 1.36% (9.5 mV) on VSS,
                        with ideal supplies on all 47 M9 straps of each net
-                       and 3 mW per SRAM macro (run release-1.3);
+                       and 3 mW per SRAM macro (run leaf-move);
                        the limit is 2% per rail
 =====================  ========================================================
 
@@ -329,17 +329,12 @@ Layers and keep-outs
 Known misses and weaknesses
 ---------------------------
 
-- The layout of these views (run release-1.3) is not signed off: eight
-  clock pins of ``u_decoder``'s table write registers read 63.8 ps of slew at
-  TT against sign-off's 60 ps. Every other sign-off check passed. Release
-  1.2, the last signed-off layout, is of the RTL before the input-path
-  mends and does not match these views.
 - Hold inside the block is +21.9 ps at SS, +15.3 ps at TT and +2.5 ps at FF
-  in both modes (run release-1.3). Flat timing of a top may read hold inside
+  in both modes (run leaf-move). Flat timing of a top may read hold inside
   a block a few ps worse than the block alone, so recheck the paths under
   10 ps in the top's flat timing.
 - ``core_clk`` register skew is 111.6 ps at SS, over the 90 ps aimed at, and
-  its mean register arrival 350.1 ps (run release-1.3). The port registers
+  its mean register arrival 350.1 ps (run leaf-move). The port registers
   lie within sign-off's port skew limits.
 - The SRAM models are typical only; timing through the macros is an estimate
   with a 10% derate.

@@ -422,10 +422,17 @@ Timing repair after routing
 The ECO stage is the flow's last timing repair on the routed database, not a
 requested change of function. It works on the routed database with sign-off's parasitics of
 both corners. The tree stage checks the slew at register clock pins only, so
-the ECO first looks at every tree buffer's loads. A buffer whose loads read
-over 300 ps (the cells' limit is 320 ps) is moved to the middle of its loads,
-legalized alone and its two nets routed again, and sign-off's parasitics are
-read afresh, because the move shifts the clock of every register below it.
+the ECO first looks at every tree buffer's loads. A buffer is moved to the
+middle of its loads when one of them reads over 300 ps (the cells' limit is
+320 ps), or when one of its register clock pins reads over 56 ps at SS
+(sign-off's limit is 60 ps at TT, which reads about 3% under SS). The decap
+within 3 um and one row of the new place is removed, the buffer is legalized
+alone and must land within 5 um, its two nets are routed again, and sign-off's
+parasitics are read afresh, because the move shifts the clock of every
+register below it. The second rule is there because the tree and global-route
+stages judge the leaves on estimated wires: in run release-1.3 they read at
+most 54.6 ps, and the routed database then read 65.7 ps at SS on a leaf whose
+buffer stood 25 to 33 um from its registers (run leaf-move).
 Hold misses are first mended by Vt swaps, which move no cell and
 change no wire, in the ``func`` mode and then in the ``shift`` mode. An
 endpoint that the swaps leave under 6 ps of hold gets a delay cell (HB1 to

@@ -1,14 +1,36 @@
 Release notes
 =============
 
-After release 1.2 (not released)
---------------------------------
+Release 1.3
+-----------
 
-The RTL after release 1.2 mends two defects of the input path, and run
-release-1.3 (record ``runs/release-1.3.rst``) lays it out. That layout is not
-signed off: sign-off failed on the slew of eight register clock pins (63.8 ps
-at TT against 60 ps), so there is no release 1.3 yet. The views in ``views/``
-are of that layout.
+Release 1.3 lays out the RTL that mends two defects of the input path
+(commit 9a80751). The layout is that of run leaf-move (record
+``runs/leaf-move.rst``): the routed database of run release-1.3 (record
+``runs/release-1.3.rst``), built by ``make signoff THREADS=8`` from an empty
+``build/``, and the ECO stage of commit 36d3438 on it. The views were committed
+in da29bb4, and the sign-off record in ee2a8e9, which is release 1.3. The
+release run, ``signoff run --release`` from a clean clone of that commit beside
+the locked files, ended with SIGNOFF PASS (30 passed, lock, rebuilt and record
+among them).
+
+What is released
+^^^^^^^^^^^^^^^^
+
+- The layout of run leaf-move, which signed off with SIGNOFF PASS (29
+  passed, ``rebuilt`` among them): setup +31.2 ps at SS, hold +21.9, +15.3 and
+  +2.5 ps at SS, TT and FF in both modes, clock pin slew 48.4 ps at TT, DRC and
+  LVS clean, 108.9 mW, static IR drop 1.05% on VDD and 1.36% on VSS. The
+  ``core_clk`` mean register arrival is 350.1 ps at SS and its register skew
+  111.6 ps.
+- 90 spare groups of 1,620 cells, with their map in
+  ``views/ray_engine_spares.csv``, and the scan chain view.
+- Against release 1.2: setup +31.2 against +24.3 ps; hold at FF +2.5 against
+  +6.0 ps (under the 5 ps aim); the ``core_clk`` mean 8.7 ps earlier and its
+  skew 7.6 ps wider; power 0.2 mW higher (108.9 against 108.7 mW).
+- Nothing is open in ``signoff/pending``. The weaknesses below stand within
+  the limits and are listed in the integration notes: hold at FF under its
+  aim, ``core_clk`` skew over its aim, typical-only SRAM models.
 
 What differs for the integrator
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -24,8 +46,38 @@ What differs for the integrator
 - The scan chains hold 17,319 flops (``u_fifo.read_hold`` is new): chains 0 to
   6 of 2,165 and chain 7 of 2,164.
 - The mean register arrival in the arrival files is 315.0 ps for ``core_clk``
-  and 135.2 ps for ``fabric_clk`` at SS, and 207.6 and 91.5 ps at FF. The LEF
-  is unchanged.
+  and 135.2 ps for ``fabric_clk`` at SS, and 207.6 and 91.5 ps at FF (release
+  1.2: 317.8, 132.7, 211.3 and 89.6 ps). The LEF is that of release 1.2.
+
+Views
+^^^^^
+
+=========================================  ================================================================
+File                                       SHA-256
+=========================================  ================================================================
+``views/ray_engine.lef``                   e4f3ddcdffb219cabff4c6baeaf9024dc774a6abcd3b0cf2d633fe2e6bc66b43
+``views/ray_engine_ss.lib``                643f2f6c6105fc50280bf166b85d595d91ca5c453164a1119433198ac8b904cb
+``views/ray_engine_ss_early.lib``          3751223cc5f45f6271ddf1bb4e40b3f225f8ad32ef4cecab578d08fdb24029d4
+``views/ray_engine_ff.lib``                3971b22893b33b91999770e1229938d8c2eb8d53c1f9efad72fa4f115b510b09
+``views/ray_engine_ff_early.lib``          4ba790f94ea57f93034bc6a8a992771f074001a5d06cc0db751fbbf9ede73e4f
+``views/ray_engine_ss_arrival.sdc``        7b38814aa212b446a4c207798a60cec4172405d744af7baccab526d8ae2df2e7
+``views/ray_engine_ff_arrival.sdc``        b9837ac6ac84d7ab2673b076f31d337255586db7399100430df7efe68238c1a6
+``views/ray_engine_func_ss.sdc``           8fef307bf293ff451f7e94dbbd3afed303fd595ffe50122a3bf9b0576d5c66ef
+``views/ray_engine_func_ff.sdc``           32160e42f9775d83654df68836a169853b3414ab75d5a5e105b03c33f668e7a2
+``views/ray_engine_shift_ss.sdc``          e9dea303705ec8893fadaec4ed6d7a9bc87575f83f57b7d0d041df3e9163d201
+``views/ray_engine_shift_ff.sdc``          319aed10be870413447d87c5979b84c6b3503063ebbc4eb4d6413a638133ff16
+``views/ray_engine_spares.csv``            f4cfedbba01606f831ead549171f73862f805908bc80247db7c15533c647cb39
+``views/ray_engine_scan.def``              23a7f73c68a363fc82c7ddf64fecb2157373b01c96747ff17d3f95f17316f990
+``views/ray_engine_scan_chains.csv``       8f1fc575dd8ac9ddc3610c1cbaf59f01be052f3e7088f7faea9b3f0967de0858
+``build/flow/views/ray_engine.v``          6be04f07d96ef1512478547aa513f1cab658ae56129054ad73d25575e01ac85e
+``build/flow/views/ray_engine_pg.v``       f513d8e05e3bc63ac761a77e06d98e36c81972cc4b789f313c849486885e31ff
+``build/flow/views/ray_engine.spef``       51af7fab95545ff5be090980ae7a5423437def5a7a8b5c83589862fecc8485d0
+                                           (without its third line)
+``build/flow/6_final.gds``                 47912bb048fc1debb9e857db11f98e5047200f3bba639857b1c055d74416c036
+=========================================  ================================================================
+
+The GDS is 172 MB. The SPEF's checksum is of the file without its date line
+(``sed 3d``).
 
 Release 1.2
 -----------

@@ -6,8 +6,9 @@ the input path. It was built by ``make signoff THREADS=8`` from an empty
 ``build/`` on a new machine, beside the locked files, at commit 9a80751 up to
 the detailed route and at commit cf5648f from the ECO on. Its sign-off ended
 with SIGNOFF FAIL on one check, the slew at eight register clock pins (63.8 ps
-against 60 ps at TT), so it is not a release: release 1.2 stays the last
-signed-off layout, of the RTL before 9a80751.
+against 60 ps at TT), so it is not a release itself. Its routed database went
+on to run leaf-move (``runs/leaf-move.rst``), whose ECO moved the failing leaf
+buffer to its loads. That layout signed off and is release 1.3.
 
 Input path
 ----------
@@ -160,8 +161,10 @@ DRC, IR drop, power, mutants and coverage among them. It wrote
 ``runs/signoff.csv``, which holds this run's figures.
 
 The eight pins are table write registers of ``u_decoder`` (``write_data`` and
-``write_address``) on the leaf net ``clknet_4_2__leaf_u_decoder.u_write_gate.gated_clk``,
-12 registers within about 25 um of their BUFx12f driver. The tree and
+``write_address``) on the leaf net ``clknet_4_11__leaf_u_decoder.u_write_gate.gated_clk``:
+11 registers 25 to 33 um east of their BUFx12f driver. An earlier text of this
+record named ``clknet_4_2__leaf_...`` with 12 registers within about 25 um;
+run leaf-move read the net, its driver and its loads on the database. The tree and
 global-route stages read at most 54.6 ps at any clock pin at SS; the routed
 database already read 65.7 ps at SS on sign-off's parasitics (11 pins over
 60 ps), and the ECO stage reports that figure but mends only the tree
@@ -200,17 +203,13 @@ What is missed and open
 -----------------------
 
 - The clock pin slew of eight ``u_decoder`` write registers, 63.8 ps at TT
-  against 60 ps, fails sign-off. A mend has to work before the detailed route
-  (a tighter leaf slew target at the tree and global-route stages) or in the
-  ECO (a move or split of the leaf driver, with the route and extraction
-  that the clock move already has). Either needs another ECO or a new route,
-  about two hours at 8 threads, which did not fit this session.
+  against 60 ps, fails sign-off. Run leaf-move mends it in the ECO.
 - Hold at FF is +2.5 ps, under the 5 ps aimed at. The worst paths run from
   ``staged_record`` to ``velocity`` of link 1, below the moved buffer.
 - The ECO's setup target of 22 ps at SS was not met on the flow's reading
   (+20.6 ps); sign-off reads +31.2 ps.
-- No release run was made, and the views in ``views/`` are of this failed
-  layout.
+- No release run was made of this layout. The views in ``views/`` were of it
+  until run leaf-move replaced them.
 - ``make check-route-repeat`` was not run.
 
 CI

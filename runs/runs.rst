@@ -298,6 +298,15 @@ blank until the design is routed.
      - 0
      - 0 router markers, DRC and LVS pass
      - 59.31% of 256.176 x 172.800 um
+   * - leaf-move
+     - 36d3438 (ECO), da29bb4 (views), ee2a8e9 (sign-off record)
+     - release-1.3's routed database, ECO with the leaf buffer move; SIGNOFF PASS (clock pin slew 48.4 ps at TT); release 1.3
+     - +31.2 (sign-off, final)
+     - 0
+     - +21.9 (SS), +15.3 (TT), +2.5 (FF), both modes
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 59.31% of 256.176 x 172.800 um
 
 The records:
 
@@ -333,12 +342,14 @@ The records:
 - :doc:`eco-setup`
 - :doc:`release-1.2`
 - :doc:`release-1.3`
+- :doc:`leaf-move`
 
 
 The pictures (``place*.png``) are drawn from the placed database by the
 picture step of ``flow/place.tcl`` with ``flow/layout_image.py``: each cell in
 the colour of its unit and the macros in dark grey. ``place.png``,
-``route.png``, ``congestion.png`` and ``spares.png`` are from run release-1.3.
+``congestion.png`` and ``spares.png`` are from run release-1.3, and
+``route.png`` from run leaf-move (the same placement and global route).
 ``route.png`` is drawn from its final database by ``flow/route_picture.tcl``
 and ``flow/route_picture.py``: cells coloured by unit (gates numbered by
 synthesis take the unit of their nearest named neighbour and are drawn

@@ -12,7 +12,7 @@ nine SRAM macros. The ports, packets and arithmetic are specified in
 
 ![Placed ray engine](runs/place.png)
 
-The picture shows the placed block of run release-1.3: the macros in dark grey, the vectoring
+The picture shows the placed block of run release-1.3 (the placement of release 1.3): the macros in dark grey, the vectoring
 CORDIC register columns in red and pink, the range, gain, rotation and
 accumulate columns east of the pattern macros, and every other register in the
 colour of its unit.
@@ -24,22 +24,22 @@ Each figure names the run that gave it. The records are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | **not met**: SIGNOFF FAIL on the clock pin slew of 8 `u_decoder` write registers, 63.8 ps at TT against 60 ps; 28 checks pass | release-1.3 |
-| Core clock at SS, routed and extracted | 904.2 ps | setup +31.2 ps at SS in the `func` mode; TT +174.0 ps, FF +247.0 ps | release-1.3 |
-| Hold, routed and extracted | met in every mode and corner | +21.9 ps at SS, +15.3 ps at TT, +2.5 ps at FF in both the `func` and `shift` modes (aim 5 ps missed at FF) | release-1.3 |
-| Throughput (`update_cycles`) | at most 1,152 | 1,093 | release-1.3 (bench check) |
-| Cells | about 50,000 | 115,543 synthesized (N = 10); 127,605 standard cells without taps in the final database, 1,620 of them spares | release-1.3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; the release run of commit ee2a8e9 (`signoff run --release`): SIGNOFF PASS, 30 passed, `lock`, `rebuilt` and `record` among them | leaf-move |
+| Core clock at SS, routed and extracted | 904.2 ps | setup +31.2 ps at SS in the `func` mode; TT +174.4 ps, FF +246.4 ps | leaf-move |
+| Hold, routed and extracted | met in every mode and corner | +21.9 ps at SS, +15.3 ps at TT, +2.5 ps at FF in both the `func` and `shift` modes (aim 5 ps missed at FF) | leaf-move |
+| Throughput (`update_cycles`) | at most 1,152 | 1,093 | leaf-move (bench check) |
+| Cells | about 50,000 | 115,543 synthesized (N = 10); 127,605 standard cells without taps in the final database, 1,620 of them spares | release-1.3 (synthesis), leaf-move (final) |
 | `CORDIC_ITERATIONS` | 10 to 14 | 10 (106,289 cells at 12) | synth-first |
-| SLVT share | at most 35% | 4.57% of cells, 5.23% of cell area; `make final-vt` fails above 35% | release-1.3 |
-| Utilization, outline | 56% at 1.5:1 | the outline of the RTL freeze, 256.176 x 172.800 um core in a 260.496 x 177.120 um die (46,139 um2), 55.62% for this netlist; 59.31% in the final database after the spares, the tree and repair (decap and fill not counted) | release-1.3 |
-| Bench coverage | 90% | 99.7% lines, 99.5% branches | release-1.3 (coverage check) |
-| Mutants | 85% and 70% | 93.3% and 90.0% | release-1.3 (mutants check) |
-| Scan | every flop in 8 chains | 17,319 flops (180 spare) in 8 chains of 2,164 or 2,165, ordered by clock group; chain view in `views/` | release-1.3 |
-| Gate-level function | bench passes | 24 of 24 items on the synthesized and final netlists | release-1.3 |
-| Routing, DRC, LVS | sign-off | routed on M2 to M7 with 0 router markers; routing, DRC and LVS checks pass | release-1.3 |
-| Clock | skew aim 90 ps, mean arrival aim 350 ps at SS (review H2, H3); pin slew at most 60 ps at TT | `core_clk` mean register arrival 350.1 ps at SS, 222.4 ps at FF; register skew 111.6 ps at SS (missed); port skew within the limits; clock pin slew 63.8 ps at TT on 8 pins (fails) | release-1.3 |
-| Power, IR drop | sign-off | 108.9 mW on the workload at TT; static IR drop 1.05% (VDD), 1.36% (VSS) | release-1.3 |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | built by `make views gds` from the failed layout; LEF, Liberty, SDC, spare map and scan chain view committed in `views/`; hand-off SDC read in a bare `sta` with 1,648 port slacks within 0.5 ps; 1,108 port arcs within 2 ps or 2% of flat timing; 291 LEF pins on their GDS pins; four engines timed from the views with no miss | release-1.3 |
+| SLVT share | at most 35% | 4.57% of cells, 5.23% of cell area; `make final-vt` fails above 35% | leaf-move |
+| Utilization, outline | 56% at 1.5:1 | the outline of the RTL freeze, 256.176 x 172.800 um core in a 260.496 x 177.120 um die (46,139 um2), 55.62% for this netlist; 59.31% in the final database after the spares, the tree and repair (decap and fill not counted) | leaf-move |
+| Bench coverage | 90% | 99.7% lines, 99.5% branches | leaf-move (coverage check) |
+| Mutants | 85% and 70% | 93.3% and 90.0% | leaf-move (mutants check) |
+| Scan | every flop in 8 chains | 17,319 flops (180 spare) in 8 chains of 2,164 or 2,165, ordered by clock group; chain view in `views/` | leaf-move |
+| Gate-level function | bench passes | 24 of 24 items on the synthesized and final netlists | leaf-move |
+| Routing, DRC, LVS | sign-off | routed on M2 to M7 with 0 router markers; routing, DRC and LVS checks pass | leaf-move |
+| Clock | skew aim 90 ps, mean arrival aim 350 ps at SS (review H2, H3); pin slew at most 60 ps at TT | `core_clk` mean register arrival 350.1 ps at SS, 222.4 ps at FF; register skew 111.6 ps at SS (missed); port skew within the limits; clock pin slew 48.4 ps at TT (release-1.3, before the leaf move: 63.8 ps on 8 pins) | leaf-move |
+| Power, IR drop | sign-off | 108.9 mW on the workload at TT; static IR drop 1.05% (VDD), 1.36% (VSS) | leaf-move |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | built by `make views gds` from the signed-off layout; LEF, Liberty, SDC, spare map and scan chain view committed in `views/`; hand-off SDC read in a bare `sta` with 1,648 port slacks within 0.5 ps; 1,108 port arcs within 2 ps or 2% of flat timing; 291 LEF pins on their GDS pins; four engines timed from the views with no miss | leaf-move |
 
 ## Status
 
@@ -47,26 +47,29 @@ The RTL changed last at commit 9a80751, which mends two defects of the input
 path. The outline fixed at the RTL freeze (commit 0631d6d, record
 [runs/rtl-known-bits.rst](runs/rtl-known-bits.rst)) holds.
 
-Release 1.2 (commit 27c1e5d, record
-[runs/release-1.2.rst](runs/release-1.2.rst)) is the last signed-off
-release, a layout of the RTL before 9a80751. The layout of the mended RTL,
-run release-1.3 (record [runs/release-1.3.rst](runs/release-1.3.rst)), is
-not signed off. `make signoff THREADS=8` built it from an empty `build/` on a
-new machine, from commit 9a80751 up to the detailed route and from commit
-cf5648f, which added the ECO's clock buffer move, for the ECO onwards; no
-commit between them changed an input of a stage that had run. Its views were
-committed in d1437cc. The sign-off run ended with SIGNOFF FAIL: 28 checks
-passed, and `clocks` failed on the slew of 8 register clock pins (63.8 ps at
-TT against 60 ps). It wrote `runs/signoff.csv`. The own checks passed on the
-same database, each bad input failing as it must, the new SLVT check among
-them. No release run was made.
+Release 1.3 is the last signed-off release: the layout of run leaf-move
+(record [runs/leaf-move.rst](runs/leaf-move.rst)), with its sign-off record
+in commit ee2a8e9. `make signoff THREADS=8` built run release-1.3 (record
+[runs/release-1.3.rst](runs/release-1.3.rst)) from an empty `build/` on a new
+machine: from commit 9a80751 up to the detailed route, and from commit
+cf5648f, which added the ECO's clock buffer move, for the ECO onwards. No
+commit between them changed an input of a stage that had run. That layout
+failed sign-off on the slew of 8 register clock pins (63.8 ps at TT against
+60 ps), whose leaf buffer stood 25 to 33 um from them. Commit 36d3438 widens
+the ECO's clock move to such leaf buffers. Run leaf-move ran the ECO onwards
+again on release-1.3's routed database and ended with SIGNOFF PASS (29
+checks passed, clock pin slew 48.4 ps). The own checks passed on the same
+database, each bad input failing as it must, the SLVT check among them. The
+release run, `signoff run --release` from a clean clone of ee2a8e9 beside the
+locked files, ended with SIGNOFF PASS (30 passed).
 
 ## Release 1.3
 
 Release 1.3 mends two defects of the input path and lays the block out again
 from the mended RTL. Its release notes are in
-[doc/release_notes.rst](doc/release_notes.rst) and its record in
-[runs/release-1.3.rst](runs/release-1.3.rst).
+[doc/release_notes.rst](doc/release_notes.rst), and its records in
+[runs/release-1.3.rst](runs/release-1.3.rst) (the build) and
+[runs/leaf-move.rst](runs/leaf-move.rst) (the ECO, sign-off and release run).
 
 - **`run` right behind the last cluster packet:** a control packet that set
   `run` on the beat after cluster 63 was refused in some clock phases,
@@ -82,24 +85,27 @@ from the mended RTL. Its release notes are in
   synchronizer in turn to resolve late: 55 failures on the old RTL, none now.
 - **SLVT check:** `make final-vt` fails above 35% SLVT on the final database
   and runs in `make signoff`; a copy with every cell swapped to SLVT fails.
-- **Clock slew in the ECO:** a tree buffer whose loads read over 300 ps on
-  sign-off's parasitics is moved to its loads before the timing repair. On
-  this layout one buffer of `u_endpoints.g_link[1].record_clk` drove 13 leaf
-  buffers at up to 358.3 ps (limit 320 ps).
+- **Clock slew in the ECO:** the ECO moves a tree buffer to the middle of its
+  loads before the timing repair when a load reads over 300 ps, or a register
+  clock pin over 56 ps at SS, on sign-off's parasitics. On this layout it
+  moved four buffers: one of `u_endpoints.g_link[1].record_clk`, which drove
+  13 leaf buffers at up to 358.3 ps (limit 320 ps), and three leaf buffers,
+  the decoder's write-register leaf among them (65.7 ps at SS).
 - **Interface:** eleven gaps closed and the late-drain rule mended; the
   `fabric_rst_n` minimum derived again (17.7 ns within 8 fabric cycles).
 
-Open in run release-1.3:
+Open in release 1.3:
 
-* Sign-off fails on the clock pin slew of 8 `u_decoder` write registers
-  (63.8 ps at TT, limit 60 ps), on a leaf net that the routed database already
-  read at 65.7 ps at SS. The ECO mends only tree buffers' own loads; the leaf
-  needs a tighter slew target before the route or a move or split in the ECO.
 * Hold at FF is +2.5 ps, under its 5 ps aim, on link 1's `staged_record` to
-  `velocity` paths below the moved buffer.
+  `velocity` paths below the moved record clock buffer.
 * `core_clk` register skew is 111.6 ps at SS, over its 90 ps aim.
+* The leaf moves are an ECO after the route. The tree and global-route
+  stages read at most 54.6 ps at the clock pins on estimated wires, where the
+  routed database read 65.7 ps, so the tree stage does not catch them.
+* `u_fifo.read_hold` is reached only by `make fabric-reset-order`, which
+  forces the synchronizers. The bench's twelve runs do not reach it.
 * The SRAM models are typical only; the views model nominal arcs.
-* `make check-route-repeat` and a release run were not run.
+* `make check-route-repeat` was not run on this build.
 
 ## Release 1.2
 
