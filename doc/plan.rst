@@ -430,9 +430,8 @@ within 3 um and one row of the new place is removed, the buffer is legalized
 alone and must land within 5 um, its two nets are routed again, and sign-off's
 parasitics are read afresh, because the move shifts the clock of every
 register below it. The second rule is there because the tree and global-route
-stages judge the leaves on estimated wires: in run release-1.3 they read at
-most 54.6 ps, and the routed database then read 65.7 ps at SS on a leaf whose
-buffer stood 25 to 33 um from its registers (run leaf-move).
+stages judge the leaves on estimated wires, which read up to 11 ps under the
+routed nets (run leaf-move).
 Hold misses are first mended by Vt swaps, which move no cell and
 change no wire, in the ``func`` mode and then in the ``shift`` mode. An
 endpoint that the swaps leave under 6 ps of hold gets a delay cell (HB1 to

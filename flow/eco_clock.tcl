@@ -15,19 +15,14 @@ foreach corner {slow fast} {
 }
 
 # Find the tree buffers whose loads see too much slew
-# The cells' limit is 320 ps. The tree stage checks only register clock pins, and
-# a buffer that legalization left far from its loads drives one long net: in run
-# release-1.3 a buffer east of the ray tables fed 13 leaf buffers in the west
-# band, the farthest at 358 ps on sign-off's parasitics.
-#
-# A leaf buffer far from its registers breaks the clock pin limit instead: 60 ps
-# at the typical corner in sign-off. The tree and global-route stages read at
-# most 54.6 ps on estimated wires, but in run release-1.3 a leaf buffer of the
-# decoder's write registers stood 25 to 33 um west of its 11 loads, which read
-# 65.7 ps at the slow corner on sign-off's parasitics (63.8 ps at the typical
-# one). Such a buffer is moved to its loads too. The slow corner reads about 3%
-# over the typical one, so a limit of 56 ps here leaves about 5 ps below
-# sign-off's.
+# Two limits bind a tree buffer's net. Its loads must stay under the cells'
+# 320 ps, which the tree stage checks only at register clock pins; a buffer that
+# legalization left far from its loads drives one long net. Its register clock
+# pins must stay under sign-off's 60 ps at the typical corner, which the tree and
+# global-route stages judge on estimated wires, up to about 11 ps under the
+# routed net. A buffer over either limit is moved to the middle of its loads.
+# The slow corner reads about 3% over the typical one, so 56 ps here leaves
+# about 5 ps below sign-off's limit.
 set limit [setting ECO_CLOCK_SLEW_LIMIT 300.0]
 set leaf_limit [setting ECO_CLOCK_PIN_SLEW_LIMIT 56.0]
 set moves {}
@@ -91,10 +86,9 @@ foreach move $moves {
 }
 
 # Clear decap beside each buffer's new place
-# With the other cells locked, decap can fill every site near the loads: in a
-# trial of this stage the decoder's leaf buffer was legalized 16.5 um from the
-# middle of its loads. Decap within 3 um and one row of that middle is removed,
-# as for the scan_in delay cells.
+# With the other cells locked, decap can fill every site near the loads, and
+# the legalizer then puts the buffer far from them. Decap within 3 um and one
+# row of that middle is removed, as for the scan_in delay cells.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reach_x [expr {round(3.0 * $dbu)}]
 set reach_y [expr {round(0.3 * $dbu)}]
