@@ -169,5 +169,7 @@ CI
 
 ``.ci/run`` ran on a fresh clone of commit ee2a8e9 with an empty ``HOME`` and a
 bare ``PATH``, beside the release run, from 05:32 to 06:04 UTC. It passed:
-``make check: 16 passed, 0 failed``. The commits after it change records and
-documents only.
+``make check: 16 passed, 0 failed``. It passed again on a fresh clone of
+commit 9170fdd (the records), from 06:05 to 06:35 UTC: ``make check: 16
+passed, 0 failed``. The commits after 9170fdd change comments and documents
+only.
