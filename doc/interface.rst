@@ -368,12 +368,13 @@ is high. It is accepted when all of these hold in that cycle:
 - no ray of the previous update is in flight (its last tap write is done),
 - the tap bank set that the update will fill has finished draining.
 
-A set has finished draining in the cycle after its last beat is taken. A
-record, register or control packet applies at a tick when ``s_axis`` takes its
-last beat at least 4 core cycles before the ``core_clk`` edge that samples
-``tick`` high, with no earlier beat still in the FIFO. A control packet that
-sets ``run`` right behind a cluster packet while a table is marked incomplete
-needs one core cycle more.
+A set has finished draining from the second cycle after the one in which its
+last beat is taken, so a tick sampled at the edge that takes that beat finds
+it still draining. A record, register or control packet applies at a tick when
+``s_axis`` takes its last beat at least 4 core cycles before the ``core_clk``
+edge that samples ``tick`` high, with no earlier beat still in the FIFO. A
+control packet that sets ``run`` right behind a cluster packet while a table
+is marked incomplete needs one core cycle more.
 
 A tick that arrives with ``run`` set and is not accepted is dropped and raises
 the overrun flag. A tick with ``run`` clear, or during a core reset or the
