@@ -434,8 +434,11 @@ stages judge the leaves on estimated wires, which read up to 11 ps under the
 routed nets (run leaf-move).
 Hold misses are first mended by Vt swaps, which move no cell and
 change no wire, in the ``func`` mode and then in the ``shift`` mode. An
-endpoint that the swaps leave under 6 ps of hold gets a delay cell (HB1 to
-HB4) by ``insert_buffer`` on its data pin, placed beside the pin. The
+endpoint that the swaps leave under 6 ps of hold is padded with delay cells
+(HB1 to HB4) by the resizer's hold repair, which works to 10 ps: its own
+reading of a path that it has just buffered can be several picoseconds high
+(6.0 ps in the session, +1.1 ps in a fresh one and +2.5 ps at sign-off after
+the route, run leaf-move). The
 plain fillers are removed first, and the decap within 3 um and one row of each
 new cell. Every other cell is locked while the new cells are
 legalized, and the nets whose pins changed lose their wires and are routed

@@ -150,10 +150,19 @@ if {[llength $left]} { error "ports without a buffer: [lmap bterm $left {$bterm 
 # The port registers keep the clock buffers that the global-route stage gave them.
 # Hanging them again here stopped the stage in run route-third, because the
 # procedure numbers its buffers from port_clock_1, which that stage had used.
+# The repair's own reading of a path that it buffered is not exact to a few
+# picoseconds: a hold buffer splits a routed net whose extracted parasitics were
+# read before the split. In run leaf-move the repair read 6.0 ps of hold at FF
+# when it was done, a fresh session on the same edited database and parasitics
+# read +1.1 ps on the worst buffered endpoint, and sign-off read +2.5 ps there
+# once the ECO's nets were routed. The buffer repair therefore works to 10 ps,
+# so that the routed block keeps the 5 ps of hold that a top timing it flat
+# needs. The Vt swaps above change no net and keep their 6 ps.
+set repair_hold_margin [setting ECO_REPAIR_HOLD_MARGIN 10.0]
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use {HB*_ASAP7*}
-repair_timing -hold -hold_margin $swap_margin -max_buffer_percent 1
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent 1
 set_dont_use {HB*_ASAP7*}
 progress [format "Repaired: $timing_format" {*}[timing_summary]]
 
