@@ -32,47 +32,47 @@ set_timing_derate -late -cell_delay 1.10 $macros
 
 # Port budgets from the clock pins
 # The budgets count from the block's mean register arrival, which at FF is
-# 111.43 ps for fabric_clk and 222.44 ps for core_clk. Sign-off times them from
+# 111.23 ps for fabric_clk and 223.17 ps for core_clk. Sign-off times them from
 # the register nearest that mean. The delays below are the budgets with that
 # register's clock arrival added to each input delay and taken from each output
 # delay, the late arrival for -max and the early one for -min:
-#   fabric_clk  102.78 ps early,  120.08 ps late at u_fifo.g_entry[3].word[115]$_DFF_P_/CLK
-#   core_clk    206.71 ps early,  238.17 ps late at u_endpoints.g_link[2].staged_record[332]$_DFF_P_/CLK
+#   fabric_clk  102.60 ps early,  119.84 ps late at u_fifo.g_entry[3].word[2]$_DFF_P_/CLK
+#   core_clk    207.96 ps early,  238.38 ps late at u_gain.product_qq_cross[0][28]$_DFF_P_/CLK
 # The arrivals are those of the built tree, so the clocks are propagated.
 set_propagated_clock [all_clocks]
 
 # fabric_clk: input stream
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock fabric_clk -max 1220.08 $stream_inputs
-set_input_delay -clock fabric_clk -min 102.78 $stream_inputs
-set_output_delay -clock fabric_clk -max 979.92 [get_ports s_axis_tready]
-set_output_delay -clock fabric_clk -min -102.78 [get_ports s_axis_tready]
+set_input_delay -clock fabric_clk -max 1219.84 $stream_inputs
+set_input_delay -clock fabric_clk -min 102.60 $stream_inputs
+set_output_delay -clock fabric_clk -max 980.16 [get_ports s_axis_tready]
+set_output_delay -clock fabric_clk -min -102.60 [get_ports s_axis_tready]
 
 # core_clk: tap stream and tick
 set core_inputs [get_ports {m_axis_tready tick}]
 set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
-set_input_delay -clock core_clk -max 598.17 $core_inputs
-set_input_delay -clock core_clk -min 206.71 $core_inputs
-set_output_delay -clock core_clk -max 121.83 $core_outputs
-set_output_delay -clock core_clk -min -206.71 $core_outputs
+set_input_delay -clock core_clk -max 598.38 $core_inputs
+set_input_delay -clock core_clk -min 207.96 $core_inputs
+set_output_delay -clock core_clk -max 121.62 $core_outputs
+set_output_delay -clock core_clk -min -207.96 $core_outputs
 
 # Scan outputs
 # Only the tester samples scan_out, in the shift mode, whose constraints give
 # the pins their budget. Each chain ends on a core_clk flop (the scan stitch
 # stops otherwise), so the pins get a zero output delay on core_clk, which keeps
 # them constrained for check_setup.
-set_output_delay -clock core_clk -max -238.17 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -206.71 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -max -238.38 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -207.96 [get_ports {scan_out[*]}]
 # Nothing receives scan_out in this mode, and the limits give it no budget
 # here: its paths are false, so the chain ends are no port registers.
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Reset pins
 # The pins get a zero arrival on their own clock only so that their bounded paths count as constrained.
-set_input_delay -clock core_clk -max 238.17 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 206.71 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk -max 120.08 [get_ports fabric_rst_n]
-set_input_delay -clock fabric_clk -min 102.78 [get_ports fabric_rst_n]
+set_input_delay -clock core_clk -max 238.38 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 207.96 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 119.84 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 102.60 [get_ports fabric_rst_n]
 # core_rst_n is asynchronous and reaches only the first stage of its synchronizer. Bound the wire to one core period.
 set_max_delay 904.2 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_resets.u_core_pin.stage1*/D]
 # The synchronizer takes core_rst_n at any phase, so the pin has no hold requirement.

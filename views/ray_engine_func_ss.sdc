@@ -32,29 +32,29 @@ set_timing_derate -late -cell_delay 1.10 $macros
 
 # Port budgets from the clock pins
 # The budgets count from the block's mean register arrival, which at SS is
-# 181.97 ps for fabric_clk and 350.11 ps for core_clk. Sign-off times them from
+# 181.59 ps for fabric_clk and 350.97 ps for core_clk. Sign-off times them from
 # the register nearest that mean. The delays below are the budgets with that
 # register's clock arrival added to each input delay and taken from each output
 # delay, the late arrival for -max and the early one for -min:
-#   fabric_clk  167.60 ps early,  196.35 ps late at u_fifo.g_entry[3].word[1]$_DFF_P_/CLK
-#   core_clk    325.07 ps early,  375.15 ps late at u_gain.product_qq_outer[11]$_DFF_P_/CLK
+#   fabric_clk  167.16 ps early,  196.02 ps late at u_fifo.g_entry[6].word[114]$_DFF_P_/CLK
+#   core_clk    326.79 ps early,  375.15 ps late at u_endpoints.g_link[0].active_position[26]$_DFF_P_/CLK
 # The arrivals are those of the built tree, so the clocks are propagated.
 set_propagated_clock [all_clocks]
 
 # fabric_clk: input stream
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock fabric_clk -max 1296.35 $stream_inputs
-set_input_delay -clock fabric_clk -min 167.60 $stream_inputs
-set_output_delay -clock fabric_clk -max 903.65 [get_ports s_axis_tready]
-set_output_delay -clock fabric_clk -min -167.60 [get_ports s_axis_tready]
+set_input_delay -clock fabric_clk -max 1296.02 $stream_inputs
+set_input_delay -clock fabric_clk -min 167.16 $stream_inputs
+set_output_delay -clock fabric_clk -max 903.98 [get_ports s_axis_tready]
+set_output_delay -clock fabric_clk -min -167.16 [get_ports s_axis_tready]
 
 # core_clk: tap stream and tick
 set core_inputs [get_ports {m_axis_tready tick}]
 set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
 set_input_delay -clock core_clk -max 735.15 $core_inputs
-set_input_delay -clock core_clk -min 325.07 $core_inputs
+set_input_delay -clock core_clk -min 326.79 $core_inputs
 set_output_delay -clock core_clk -max -15.15 $core_outputs
-set_output_delay -clock core_clk -min -325.07 $core_outputs
+set_output_delay -clock core_clk -min -326.79 $core_outputs
 
 # Scan outputs
 # Only the tester samples scan_out, in the shift mode, whose constraints give
@@ -62,7 +62,7 @@ set_output_delay -clock core_clk -min -325.07 $core_outputs
 # stops otherwise), so the pins get a zero output delay on core_clk, which keeps
 # them constrained for check_setup.
 set_output_delay -clock core_clk -max -375.15 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -325.07 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -326.79 [get_ports {scan_out[*]}]
 # Nothing receives scan_out in this mode, and the limits give it no budget
 # here: its paths are false, so the chain ends are no port registers.
 set_false_path -to [get_ports {scan_out[*]}]
@@ -70,9 +70,9 @@ set_false_path -to [get_ports {scan_out[*]}]
 # Reset pins
 # The pins get a zero arrival on their own clock only so that their bounded paths count as constrained.
 set_input_delay -clock core_clk -max 375.15 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 325.07 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk -max 196.35 [get_ports fabric_rst_n]
-set_input_delay -clock fabric_clk -min 167.60 [get_ports fabric_rst_n]
+set_input_delay -clock core_clk -min 326.79 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 196.02 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 167.16 [get_ports fabric_rst_n]
 # core_rst_n is asynchronous and reaches only the first stage of its synchronizer. Bound the wire to one core period.
 set_max_delay 904.2 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_resets.u_core_pin.stage1*/D]
 # The synchronizer takes core_rst_n at any phase, so the pin has no hold requirement.

@@ -30,12 +30,12 @@ set_timing_derate -late -cell_delay 1.10 $macros
 
 # Port budgets from the clock pins
 # The budgets count from the block's mean register arrival, which at FF is
-# 108.86 ps for fabric_clk and 216.28 ps for core_clk. Sign-off times them from
+# 108.67 ps for fabric_clk and 217.01 ps for core_clk. Sign-off times them from
 # the register nearest that mean. The delays below are the budgets with that
 # register's clock arrival added to each input delay and taken from each output
 # delay, the late arrival for -max and the early one for -min:
-#   fabric_clk  100.42 ps early,  115.02 ps late at spare_40_sdfh_0/CLK
-#   core_clk    202.80 ps early,  229.81 ps late at u_decoder.cluster_written[29]$_SDFFE_PP0P_/CLK
+#   fabric_clk  100.22 ps early,  114.80 ps late at spare_40_sdfh_0/CLK
+#   core_clk    203.48 ps early,  230.58 ps late at u_decoder.cluster_written[29]$_SDFFE_PP0P_/CLK
 # The arrivals are those of the built tree, so the clocks are propagated.
 set_propagated_clock [all_clocks]
 
@@ -44,36 +44,36 @@ set_propagated_clock [all_clocks]
 # scan flops, whose paths stay timed with scan_en high, and the outputs follow the
 # shifting flops, so both are timed as in the functional mode.
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock fabric_clk -max 1215.02 $stream_inputs
-set_input_delay -clock fabric_clk -min 100.42 $stream_inputs
+set_input_delay -clock fabric_clk -max 1214.80 $stream_inputs
+set_input_delay -clock fabric_clk -min 100.22 $stream_inputs
 set core_inputs [get_ports {m_axis_tready tick}]
-set_input_delay -clock core_clk -max 589.81 $core_inputs
-set_input_delay -clock core_clk -min 202.80 $core_inputs
-set_output_delay -clock fabric_clk -max 984.98 [get_ports s_axis_tready]
-set_output_delay -clock fabric_clk -min -100.42 [get_ports s_axis_tready]
+set_input_delay -clock core_clk -max 590.58 $core_inputs
+set_input_delay -clock core_clk -min 203.48 $core_inputs
+set_output_delay -clock fabric_clk -max 985.20 [get_ports s_axis_tready]
+set_output_delay -clock fabric_clk -min -100.22 [get_ports s_axis_tready]
 set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
-set_output_delay -clock core_clk -max 130.19 $core_outputs
-set_output_delay -clock core_clk -min -202.80 $core_outputs
+set_output_delay -clock core_clk -max 129.42 $core_outputs
+set_output_delay -clock core_clk -min -203.48 $core_outputs
 
 # Scan ports
 # The chains are stitched after synthesis and may run in either domain, so each scan port is timed against both clocks.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -clock core_clk -max 2729.81 $scan_inputs
-set_input_delay -clock core_clk -min 202.80 $scan_inputs
-set_input_delay -clock fabric_clk -max 2615.02 -add_delay $scan_inputs
-set_input_delay -clock fabric_clk -min 100.42 -add_delay $scan_inputs
-set_output_delay -clock core_clk -max 2270.19 $scan_outputs
-set_output_delay -clock core_clk -min -202.80 $scan_outputs
-set_output_delay -clock fabric_clk -max 2384.98 -add_delay $scan_outputs
-set_output_delay -clock fabric_clk -min -100.42 -add_delay $scan_outputs
+set_input_delay -clock core_clk -max 2730.58 $scan_inputs
+set_input_delay -clock core_clk -min 203.48 $scan_inputs
+set_input_delay -clock fabric_clk -max 2614.80 -add_delay $scan_inputs
+set_input_delay -clock fabric_clk -min 100.22 -add_delay $scan_inputs
+set_output_delay -clock core_clk -max 2269.42 $scan_outputs
+set_output_delay -clock core_clk -min -203.48 $scan_outputs
+set_output_delay -clock fabric_clk -max 2385.20 -add_delay $scan_outputs
+set_output_delay -clock fabric_clk -min -100.22 -add_delay $scan_outputs
 
 # Reset pins
 # The pins get a zero arrival on their own clock only so that their bounded paths count as constrained.
-set_input_delay -clock core_clk -max 229.81 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 202.80 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk -max 115.02 [get_ports fabric_rst_n]
-set_input_delay -clock fabric_clk -min 100.42 [get_ports fabric_rst_n]
+set_input_delay -clock core_clk -max 230.58 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 203.48 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 114.80 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 100.22 [get_ports fabric_rst_n]
 # core_rst_n is asynchronous and reaches only the first stage of its synchronizer. Bound the wire to one core period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_resets.u_core_pin.stage1*/D]
 # The synchronizer takes core_rst_n at any phase, so the pin has no hold requirement.

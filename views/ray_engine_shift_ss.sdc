@@ -30,12 +30,12 @@ set_timing_derate -late -cell_delay 1.10 $macros
 
 # Port budgets from the clock pins
 # The budgets count from the block's mean register arrival, which at SS is
-# 186.10 ps for fabric_clk and 340.19 ps for core_clk. Sign-off times them from
+# 185.74 ps for fabric_clk and 341.06 ps for core_clk. Sign-off times them from
 # the register nearest that mean. The delays below are the budgets with that
 # register's clock arrival added to each input delay and taken from each output
 # delay, the late arrival for -max and the early one for -min:
-#   fabric_clk  172.77 ps early,  199.44 ps late at spare_40_sdfh_0/CLK
-#   core_clk    316.84 ps early,  363.31 ps late at spare_82_sdfh_0/CLK
+#   fabric_clk  172.37 ps early,  198.99 ps late at spare_40_sdfh_0/CLK
+#   core_clk    318.28 ps early,  363.62 ps late at u_rotation.valid[6]$_SDFF_PP0_/CLK
 # The arrivals are those of the built tree, so the clocks are propagated.
 set_propagated_clock [all_clocks]
 
@@ -44,36 +44,36 @@ set_propagated_clock [all_clocks]
 # scan flops, whose paths stay timed with scan_en high, and the outputs follow the
 # shifting flops, so both are timed as in the functional mode.
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock fabric_clk -max 1299.44 $stream_inputs
-set_input_delay -clock fabric_clk -min 172.77 $stream_inputs
+set_input_delay -clock fabric_clk -max 1298.99 $stream_inputs
+set_input_delay -clock fabric_clk -min 172.37 $stream_inputs
 set core_inputs [get_ports {m_axis_tready tick}]
-set_input_delay -clock core_clk -max 723.31 $core_inputs
-set_input_delay -clock core_clk -min 316.84 $core_inputs
-set_output_delay -clock fabric_clk -max 900.56 [get_ports s_axis_tready]
-set_output_delay -clock fabric_clk -min -172.77 [get_ports s_axis_tready]
+set_input_delay -clock core_clk -max 723.62 $core_inputs
+set_input_delay -clock core_clk -min 318.28 $core_inputs
+set_output_delay -clock fabric_clk -max 901.01 [get_ports s_axis_tready]
+set_output_delay -clock fabric_clk -min -172.37 [get_ports s_axis_tready]
 set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
-set_output_delay -clock core_clk -max -3.31 $core_outputs
-set_output_delay -clock core_clk -min -316.84 $core_outputs
+set_output_delay -clock core_clk -max -3.62 $core_outputs
+set_output_delay -clock core_clk -min -318.28 $core_outputs
 
 # Scan ports
 # The chains are stitched after synthesis and may run in either domain, so each scan port is timed against both clocks.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -clock core_clk -max 2863.31 $scan_inputs
-set_input_delay -clock core_clk -min 316.84 $scan_inputs
-set_input_delay -clock fabric_clk -max 2699.44 -add_delay $scan_inputs
-set_input_delay -clock fabric_clk -min 172.77 -add_delay $scan_inputs
-set_output_delay -clock core_clk -max 2136.69 $scan_outputs
-set_output_delay -clock core_clk -min -316.84 $scan_outputs
-set_output_delay -clock fabric_clk -max 2300.56 -add_delay $scan_outputs
-set_output_delay -clock fabric_clk -min -172.77 -add_delay $scan_outputs
+set_input_delay -clock core_clk -max 2863.62 $scan_inputs
+set_input_delay -clock core_clk -min 318.28 $scan_inputs
+set_input_delay -clock fabric_clk -max 2698.99 -add_delay $scan_inputs
+set_input_delay -clock fabric_clk -min 172.37 -add_delay $scan_inputs
+set_output_delay -clock core_clk -max 2136.38 $scan_outputs
+set_output_delay -clock core_clk -min -318.28 $scan_outputs
+set_output_delay -clock fabric_clk -max 2301.01 -add_delay $scan_outputs
+set_output_delay -clock fabric_clk -min -172.37 -add_delay $scan_outputs
 
 # Reset pins
 # The pins get a zero arrival on their own clock only so that their bounded paths count as constrained.
-set_input_delay -clock core_clk -max 363.31 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 316.84 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk -max 199.44 [get_ports fabric_rst_n]
-set_input_delay -clock fabric_clk -min 172.77 [get_ports fabric_rst_n]
+set_input_delay -clock core_clk -max 363.62 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 318.28 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 198.99 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 172.37 [get_ports fabric_rst_n]
 # core_rst_n is asynchronous and reaches only the first stage of its synchronizer. Bound the wire to one core period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_resets.u_core_pin.stage1*/D]
 # The synchronizer takes core_rst_n at any phase, so the pin has no hold requirement.
