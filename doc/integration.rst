@@ -4,7 +4,7 @@ Integration notes
 The emulator top carries four ray engines, each serving four links ahead of
 the fading convolution array. This page gives what the top needs to place,
 connect, clock, power and time one of them. Figures come from the views of
-release 1.3, the layout of run leaf-move (record ``runs/leaf-move.rst``),
+release 1.4, the layout of run hold-margin (record ``runs/hold-margin.rst``),
 unless another run is named; the tables in
 `View tables`_ are generated from the committed views.
 
@@ -87,10 +87,10 @@ database they were written from.
 
 Each mode has files of its own because ``scan_en``, held high in the ``shift``
 mode, changes the arcs of the clock gates: at SS the mean arrival of
-``core_clk`` is 350.1 ps in the ``func`` mode and 340.2 ps in the ``shift``
+``core_clk`` is 351.0 ps in the ``func`` mode and 341.1 ps in the ``shift``
 mode. Note that these means include the ``BUFx2_ASAP7_75t_R`` that the SDC
 sets as driving cell of every input, the clock pins included. The arrival
-files and the Liberty views count from the clock pin without it (315.0 ps).
+files and the Liberty views count from the clock pin without it (315.9 ps).
 
 Checks on the views
 ^^^^^^^^^^^^^^^^^^^
@@ -128,7 +128,7 @@ input that must make it fail:
   ``make check`` on the committed views, and in ``make check-views`` on the
   built ones.
 
-Results are in ``runs/leaf-move.rst``.
+Results are in ``runs/hold-margin.rst``.
 
 Clocks
 ------
@@ -146,8 +146,8 @@ them with ``set_max_delay -ignore_clock_latency``.
 
 Insertion delay from each clock pin to the block's registers and macros is
 in `Clock insertion`_ at SS and FF. The block's port budgets count from the
-mean arrival at its registers (315.0 ps for ``core_clk`` and 135.2 ps for
-``fabric_clk`` at SS; 207.6 ps and 91.5 ps at FF). Balance the top's
+mean arrival at its registers (315.9 ps for ``core_clk`` and 135.1 ps for
+``fabric_clk`` at SS; 208.3 ps and 91.5 ps at FF). Balance the top's
 registers that talk to an engine against that mean: a top register clocked at
 the same time as the engine's mean register sees the budgets below as they are
 written. ``views/ray_engine_CORNER_arrival.sdc`` gives the means as Tcl
@@ -268,10 +268,10 @@ Block grid             M1 and M2 rails at 0.54 um, M8 straps 1.08 um apart
                        SRAM supply bars on M4 joined by M5 straps
 Power                  108.9 mW at TT in the func mode on sign-off's workload
                        (test=workload, 9,666 ns of bench activity; run
-                       leaf-move)
+                       hold-margin)
 Static IR drop         1.05% (7.3 mV) on VDD and 1.36% (9.5 mV) on VSS,
                        with ideal supplies on all 47 M9 straps of each net
-                       and 3 mW per SRAM macro (run leaf-move);
+                       and 3 mW per SRAM macro (run hold-margin);
                        the limit is 2% per rail
 =====================  ========================================================
 
@@ -329,12 +329,12 @@ Layers and keep-outs
 Known misses and weaknesses
 ---------------------------
 
-- Hold inside the block is +21.9 ps at SS, +15.3 ps at TT and +2.5 ps at FF
-  in both modes (run leaf-move). Flat timing of a top may read hold inside
+- Hold inside the block is +22.0 ps at SS, +15.4 ps at TT and +9.3 ps at FF
+  in both modes (run hold-margin). Flat timing of a top may read hold inside
   a block a few ps worse than the block alone, so recheck the paths under
   10 ps in the top's flat timing.
 - ``core_clk`` register skew is 111.6 ps at SS, over the 90 ps aimed at, and
-  its mean register arrival 350.1 ps (run leaf-move). The port registers
+  its mean register arrival 351.0 ps (run hold-margin). The port registers
   lie within sign-off's port skew limits.
 - The SRAM models are typical only; timing through the macros is an estimate
   with a 10% derate.

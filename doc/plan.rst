@@ -438,11 +438,12 @@ endpoint that the swaps leave under 6 ps of hold is padded with delay cells
 (HB1 to HB4) by the resizer's hold repair, which works to 10 ps: its own
 reading of a path that it has just buffered can be several picoseconds high
 (6.0 ps in the session, +1.1 ps in a fresh one and +2.5 ps at sign-off after
-the route, run leaf-move). The
-plain fillers are removed first, and the decap within 3 um and one row of each
-new cell. Every other cell is locked while the new cells are
-legalized, and the nets whose pins changed lose their wires and are routed
-again inside an incremental global route and a detailed route.
+the route, run leaf-move). Working to 10 ps, it left sign-off +9.3 ps (run
+hold-margin). The plain fillers are removed first, so that the new cells take
+their sites; the decap stays, except beside the ``scan_in`` delay cells below.
+Every other cell is locked while the new cells are legalized, and the nets
+whose pins changed lose their wires and are routed again inside an
+incremental global route and a detailed route.
 
 Setup under 22 ps at SS is recovered by Vt swaps too. On each such path a
 delay cell that hold repair left takes the next faster flavour first, where its
@@ -452,7 +453,9 @@ since their paths to the next scan input are timed only in the ``shift`` mode.
 
 The ``scan_in`` paths start at the top level, whose own clock tree adds skew
 between the scan source and the first flop of each chain, so the ECO takes them
-to 10 ps of hold rather than 6 ps.
+to 10 ps of hold, by Vt swaps and then by delay cells that ``insert_buffer``
+puts on the first flop's scan input, after the decap within 3 um and one row
+of each is removed.
 
 The detailed route of an ECO can stop with DRT-1231 on a pin that the ECO did
 not touch. The route then runs again with that pin's net stripped of its wires

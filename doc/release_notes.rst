@@ -1,6 +1,106 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is the layout of release 1.3 with more hold margin at FF. The RTL
+(commit 9a80751), the placement, the clock tree and the detailed route are
+those of release 1.3. The ECO stage of commit c333dc1, whose hold buffer
+repair works to 10 ps in place of 6 ps, ran again on release-1.3's routed
+database (run hold-margin, record ``runs/hold-margin.rst``). The views were
+committed in 2b60e08, and the sign-off record in dc742a3, which is release 1.4.
+The release run, ``signoff run --release`` from a clean clone of that commit
+beside the locked files, ended with SIGNOFF PASS (30 passed, lock, rebuilt and
+record among them).
+
+What is released
+^^^^^^^^^^^^^^^^
+
+- The layout of run hold-margin, which signed off with SIGNOFF PASS (29
+  passed, ``rebuilt`` among them): setup +31.2 ps at SS, hold +22.0, +15.4 and
+  +9.3 ps at SS, TT and FF in both modes, clock pin slew 48.4 ps at TT, DRC and
+  LVS clean, 108.9 mW, static IR drop 1.05% on VDD and 1.36% on VSS. The
+  ``core_clk`` mean register arrival is 351.0 ps at SS and its register skew
+  111.6 ps.
+- Against release 1.3: hold at FF +9.3 against +2.5 ps, over the 5 ps aim. The
+  ECO's hold repair left 314 delay cells in place of 76 (127,843 standard cells
+  without taps against 127,605, 17,807 against 17,783 um2, 798,673 against
+  797,050 um of wire). Setup at SS, clock pin slew, power and IR drop are
+  unchanged to the tenth.
+- Nothing is open in ``signoff/pending``. The weaknesses below stand within
+  the limits and are listed in the integration notes: ``core_clk`` skew over
+  its aim, typical-only SRAM models.
+
+What differs for the integrator
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Hold inside the block is +9.3 ps at FF, so a top that times the block flat,
+  where hold inside a block can read a few picoseconds worse, keeps a margin.
+- The Liberty and SDC views changed. The mean register arrival in the arrival
+  files is 315.9 ps for ``core_clk`` and 135.1 ps for ``fabric_clk`` at SS,
+  and 208.3 and 91.5 ps at FF (release 1.3: 315.0, 135.2, 207.6 and 91.5 ps).
+  The port arcs in ``doc/view_tables.rst`` moved by 1.0 ps at most. The LEF,
+  the spare map and the scan chain view are those of release 1.3.
+- ``doc/interface.rst``, section "Ticks", states when a set has finished
+  draining: from the second cycle after the one in which its last beat is
+  taken. The RTL did not change; the sentence before was one cycle early.
+
+Views
+^^^^^
+
+=========================================  ================================================================
+File                                       SHA-256
+=========================================  ================================================================
+``views/ray_engine.lef``                   e4f3ddcdffb219cabff4c6baeaf9024dc774a6abcd3b0cf2d633fe2e6bc66b43
+``views/ray_engine_ss.lib``                5fee959b9ab83134faf6283162eff72e035f8b9d86f362418a8a7d37c4a1bdc2
+``views/ray_engine_ss_early.lib``          ba3faa77c971a32c837bb6fe22d3e97ecc15ba657fb70d05fac2f7a32ece7f97
+``views/ray_engine_ff.lib``                33349d76b8080fe742e48db6608ae9df2472dc8b99cb1ae785d3b2ccf45431fd
+``views/ray_engine_ff_early.lib``          cb3d9371747ee98c6ce1a9b0256edd7df1f9c51d50b2019ecaa75ff33455bef1
+``views/ray_engine_ss_arrival.sdc``        e4241ca3d211389c16c089ca3c207e457d1e42154c9a98a92599f764624e0a0a
+``views/ray_engine_ff_arrival.sdc``        fac363d7dea2d90d5771c7baa0c5f7ad0f90a36c8351fa56540c0ed48cfdaafa
+``views/ray_engine_func_ss.sdc``           791afdb0859037d18564dc730c60c0e13e8dfe8dcce180ba2044fee7071af026
+``views/ray_engine_func_ff.sdc``           8f12a1619fba7dd6c38d53975a7c0a238a243bf338592bdab40c632083136353
+``views/ray_engine_shift_ss.sdc``          40546a1647ec4b31c688daa8f473629b0f8c6eaa88f8707773612d4acd4ad27e
+``views/ray_engine_shift_ff.sdc``          8651224b9dcd5a76d31d90a4e2409b68f1198d5ac20741599f8b51f41270c5c7
+``views/ray_engine_spares.csv``            f4cfedbba01606f831ead549171f73862f805908bc80247db7c15533c647cb39
+``views/ray_engine_scan.def``              23a7f73c68a363fc82c7ddf64fecb2157373b01c96747ff17d3f95f17316f990
+``views/ray_engine_scan_chains.csv``       8f1fc575dd8ac9ddc3610c1cbaf59f01be052f3e7088f7faea9b3f0967de0858
+``build/flow/views/ray_engine.v``          4d3bf67f3447ab72efb195317020b49d5c25da93fd91324ff063353beda48615
+``build/flow/views/ray_engine_pg.v``       73b59214e501ced5bb5c685ae08369542b27d6a080bb673afc12fbc1d82e8713
+``build/flow/views/ray_engine.spef``       f35ca3683606d743e7fcb8ff09ef5547dadb91d197b5eb79292e5d2a791a1a14
+                                           (without its third line)
+``build/flow/6_final.gds``                 54374efbdd7d41337135860409e7df03121abbb7ded0c163d0becc7ed09f4fdd
+=========================================  ================================================================
+
+The GDS is 172 MB. The SPEF's checksum is of the file without its date line
+(``sed 3d``).
+
+Summary of release 1.4
+^^^^^^^^^^^^^^^^^^^^^^
+
+- **Hold repair margin:** the ECO's ``repair_timing -hold`` works to 10 ps
+  (``ECO_REPAIR_HOLD_MARGIN``). Its own reading of a path that it has just
+  buffered ran high: run leaf-move's repair read 6.0 ps, a fresh session on
+  the same database +1.1 ps, and sign-off +2.5 ps after the route. With
+  10 ps, sign-off reads +9.3 ps.
+- **Interface:** the "Ticks" section states the cycle from which a drained
+  set is free again.
+
+Open in release 1.4:
+
+* ``core_clk`` register skew is 111.6 ps at SS, over its 90 ps aim.
+* The leaf moves are an ECO after the route; the tree stage does not catch
+  them on estimated wires.
+* The ECO's repair reads its own buffered paths high (+10.0 ps in its
+  session, +7.3 ps in a fresh one); the 10 ps margin absorbs it, and the stage
+  does not measure it.
+* ``u_fifo.read_hold`` is reached only by ``make fabric-reset-order``, which
+  forces the synchronizers. The bench's twelve runs do not reach it.
+* The SRAM models are typical only; the views model nominal arcs.
+* ``make check-route-repeat`` was not run on this build, and no uninterrupted
+  ``make signoff`` from an empty ``build/`` ran at the release commit.
+
 Release 1.3
 -----------
 
@@ -78,6 +178,45 @@ File                                       SHA-256
 
 The GDS is 172 MB. The SPEF's checksum is of the file without its date line
 (``sed 3d``).
+
+Summary of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^
+
+- **Run behind the last cluster packet:** a control packet that set
+  ``run`` on the beat after cluster 63 was refused in some clock phases,
+  because it was judged while the last cluster word still sat in the holding
+  register. The decoder now holds it until that word is written. Bench case
+  ``run_after_clusters`` (36 trials at stepped phases) fails on the old RTL and
+  passes now.
+- **Fabric reset alone:** the FIFO's write pointer and read side were reset
+  through two unordered synchronizers, so the decoder could read a stale
+  entry. The write pointer is now reset only while the read side is in reset,
+  and the read side leaves its reset only once it has seen the pointer at
+  zero (``u_fifo.read_hold``). ``make fabric-reset-order`` forces each
+  synchronizer in turn to resolve late: 55 failures on the old RTL, none now.
+- **SLVT check:** ``make final-vt`` fails above 35% SLVT on the final database
+  and runs in ``make signoff``; a copy with every cell swapped to SLVT fails.
+- **Clock slew in the ECO:** the ECO moves a tree buffer to the middle of its
+  loads before the timing repair when a load reads over 300 ps, or a register
+  clock pin over 56 ps at SS, on sign-off's parasitics. On this layout it
+  moved four buffers: one of ``u_endpoints.g_link[1].record_clk``, which drove
+  13 leaf buffers at up to 358.3 ps (limit 320 ps), and three leaf buffers,
+  the decoder's write-register leaf among them (65.7 ps at SS).
+- **Interface:** eleven gaps closed and the late-drain rule mended; the
+  ``fabric_rst_n`` minimum derived again (17.7 ns within 8 fabric cycles).
+
+Open in release 1.3:
+
+* Hold at FF is +2.5 ps, under its 5 ps aim, on link 1's ``staged_record`` to
+  ``velocity`` paths below the moved record clock buffer.
+* ``core_clk`` register skew is 111.6 ps at SS, over its 90 ps aim.
+* The leaf moves are an ECO after the route. The tree and global-route
+  stages read at most 54.6 ps at the clock pins on estimated wires, where the
+  routed database read 65.7 ps, so the tree stage does not catch them.
+* ``u_fifo.read_hold`` is reached only by ``make fabric-reset-order``, which
+  forces the synchronizers. The bench's twelve runs do not reach it.
+* The SRAM models are typical only; the views model nominal arcs.
+* ``make check-route-repeat`` was not run on this build.
 
 Release 1.2
 -----------
@@ -216,6 +355,54 @@ limits are unchanged.
 Release 1.1 (commit 4085584) stays buildable from its own commit, but does not
 rebuild its own layout: run rebuild-1.1 (``runs/rebuild-1.1.rst``).
 
+Summary of release 1.2
+^^^^^^^^^^^^^^^^^^^^^^
+
+- **Repeatable route:** two detailed routes of one database parted because
+  the router orders some of its queues by the addresses of its objects, and
+  jemalloc's default page purge follows a clock. The route now runs with
+  jemalloc's decay times at 0 and stops when the library is not loaded;
+  ``make check-route-repeat`` routes the database again and compares step by
+  step (record ``runs/route-repeat.rst``). The release
+  build, on a new machine, gave the same tree, routed slack, ECO swaps and
+  final slack as runs route-tenth and eco-setup.
+- **Spare cells:** 90 groups of 14 gates, 2 scan flops and 2 tie cells
+  (1,620 cells, 200.8 um2, 0.45 mW at TT) after global placement; every cell
+  lies within 16.7 um of a full group, the spare flops
+  sit on the chains and the clock tree, and ``views/ray_engine_spares.csv``
+  maps them (``runs/spares.png``).
+- **Decap:** 160 pF in 62,550 cells on 10,319.5 um2, inserted before the
+  detailed route where the grid analysis reads the most drop, sized in the
+  plan from an estimate of the charge above the mean current.
+- **Buffered ECO:** delay cells on the paths that Vt swaps leave short, an
+  incremental global route, and a detailed route that lifts the clock nets'
+  non-default rules while it runs and fails only on markers of its own nets
+  and cells (record ``runs/eco-route.rst``). The release
+  needed none: its ``scan_in`` paths had 29.6 ps.
+- **Setup swaps on logic cells:** where no hold cell can swap, the ECO takes
+  the path's logic cell of the largest gain to a faster Vt. Three swaps took
+  setup at SS from +6.1 to +24.3 ps (record
+  ``runs/eco-setup.rst``).
+- **Scan chain view:** ``views/ray_engine_scan.def`` (DEF SCANCHAINS) and a table
+  of every element with its clock and edge, checked against the final netlist
+  in ``make check-views``.
+
+Open in release 1.2:
+
+* The ``core_clk`` mean register arrival (358.8 ps) and register skew
+  (104.0 ps) at SS are over their aims of 350 and 90 ps (H2). Tree variants
+  B, D, E and F were tried (record ``runs/tree-spares.rst``);
+  D, the flow's, is the closest. The tree stage adds 2,225 hold cells against
+  release 1.1's 1,908.
+* The 219 port registers sit 11.5 to 27.8 ps before the register mean at SS,
+  against the 10 ps aimed at in H3; sign-off's port skew limit holds.
+* Hold at TT is +5.2 ps, 0.2 ps over its 5 ps aim.
+* The SRAM models are typical only, so timing and power through them are
+  estimates; the views model nominal arcs.
+* The detailed route takes 103.9 min at 37.3 GB (release 1.1: 77.1 min at
+  35.9 GB), and ``make check-route-repeat`` doubles that; the release build ran
+  no second route.
+
 Release 1.1
 -----------
 
@@ -341,6 +528,60 @@ limits are unchanged.
      - Records, review cases H1 to H6 and P1 to P10, the plan's clock tree
        and scan sections, the views of run route-eighth.
      - Each run that decided something is recorded.
+
+Summary of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^
+
+- **Clock tree:** the clock gates are ICGx4 in SLVT and the tree is SLVT,
+  built without the tree builder's latency balancing, which had padded every
+  branch with delay buffers. The flow balances the tree itself (runs
+  tree-options and cts-fifth, record ``runs/tree-rework.rst``).
+- **Scan order:** after the tree, each chain is ordered by clock group in
+  falling arrival. The tree stage added 1,908 hold cells, 145 of them on scan
+  paths alone (release 1.0: 7,706, and 3,775 of 7,772 on scan paths alone).
+- **Hand-off SDC:** ``views/ray_engine_{func,shift}_{ss,ff}.sdc`` give the port
+  budgets against the clock pins as numbers; ``make check-view-sdc`` reads each
+  in a bare ``sta`` and holds its port slacks within 0.5 ps of the block's own
+  constraints.
+- **Route memory:** the detailed route runs under jemalloc and peaked at
+  35.9 GB at 8 threads (release 1.0: 48.7 GB; record
+  ``runs/route-memory.rst``).
+- **Release run:** ``signoff run --release`` from a clean checkout of commit
+  4085584, beside the locked files, ended with SIGNOFF PASS (30 passed, lock,
+  rebuilt and record among them; frozen, antenna, levels and faults not
+  applicable). Commit 4085584 is release 1.1 (record
+  ``runs/release-1.1.rst``).
+- **Does not rebuild from its commit:** run rebuild-1.1 (record
+  ``runs/rebuild-1.1.rst``) ran ``make signoff THREADS=8``
+  from an empty ``build/`` at commit b9832bc, beside the locked files, and ended
+  with SIGNOFF FAIL (28 passed, ``rebuilt`` failed). The tree stage and the
+  global route repeated route-eighth's figures, but the detailed route parted:
+  setup +22.6 ps against +26.2 ps on the routed database, 28 ECO swaps against
+  31, hold +2.1 ps, 107.612 mW and 783,417 um of wire at sign-off. The GDS
+  (SHA-256 8a2c8ca8...), both netlists and the SPEF differ from the release
+  notes' checksums, and every committed view but the LEF differs from the
+  rebuilt one (311 to 397 Liberty entries outside 1%, SDC clock arrivals up
+  to 0.9 ps apart). The run took 6 h 19 min, 2 h 49 min of it in the detailed
+  route, with a 35.8 GB peak. The layout whose views were handed off cannot be
+  recreated by any command of the repository.
+
+Open at release 1.1, and reworked in release 1.2:
+
+* Hold in the ``shift`` mode at FF is +0.7 ps on the path from ``scan_in[7]``
+  to chain 7's first flop, below the 5 ps aimed at in H5. Every cell of that
+  path is RVT already; more margin needs a delay cell, that is a buffered ECO
+  with its detailed route. In the ``func`` mode hold is +6.1 ps or more at every
+  corner.
+* The port registers' own mean lies 9.5 ps after the register mean at SS, but
+  single port registers sit up to 26.4 ps (SS) and 29.1 ps (FF) from it,
+  against the 10 ps aimed at in H3. The limit, 45.2 ps, holds.
+* Power rose from 106.7 to 107.6 mW: the clock network takes 10.9 mW against
+  9.7 mW, for its SLVT buffers, the ICGx4 gates and the 168 balancing cells,
+  while the logic's switching fell with 6,759 fewer cells. Wire length rose
+  1.1% (783,384 um), mostly for the longer scan hops.
+* Clock branches of different cell types track differently across corners,
+  so hold repair pads a few setup-critical paths (review P9).
+* The ECO's buffered fallback has no remedy yet for DRT-1231 (C7).
 
 Release 1.0
 -----------
@@ -512,3 +753,41 @@ reason given.
    * - 26f4072, db06e3c, 7e9b15f, 144e83e, b8ae34f, 347aa2d, c001566, 7d9baf5
      - Records of runs route-third to route-seventh, review cases, README.
      - Each run that decided something is recorded.
+
+Summary of release 1.0
+^^^^^^^^^^^^^^^^^^^^^^
+
+- **Signed off:** the layout of run route-seventh (commit 5a128b0), with the
+  figures under "What is released".
+- **Rebuilt from empty:** run release-1.0 (record
+  ``runs/release-1.0.rst``) ran ``make`` from an empty
+  ``build/`` at commit 990b9aa, 4 threads to global routing and 8 after. Its final
+  DEF, netlists and GDS equal route-seventh's byte for byte.
+- **Views:** ``views/`` holds the abstract LEF, the Liberty views at SS and FF
+  (late, and early for hold), the mean clock arrival at each corner and the SDC
+  of both modes. They are generated by ``flow/views.tcl`` (``make views``, then
+  ``make copy-views``), and sign-off's ``rebuilt`` check holds them equal to the
+  rebuilt ones. The netlists, the SPEF and the GDS are rebuilt by ``make views``
+  and ``make gds`` and are not committed; their checksums are under "Views".
+- **View checks:** ``make check-views`` checks the Liberty views against flat
+  timing, the LEF against the netlist and the GDS, and times four engines
+  from the views alone; each check is also run on a bad input that must fail.
+  ``make check`` times the four-engine top on the committed views.
+- **Release run:** ``signoff run --release`` from a clean checkout of commit
+  9dfab29 ended with SIGNOFF PASS (30 passed, lock, rebuilt and record among
+  them; frozen, antenna, levels and faults not applicable), with every figure
+  equal to route-seventh's. ``make release`` runs it after the view checks. A
+  release run may not write ``runs/signoff.csv``, which stays as route-seventh
+  wrote it; the release run's record check holds its figures to it.
+
+Open at release 1.0, and reworked in release 1.1 (review cases in
+``doc/design_review.rst``):
+
+* Hold at FF has +3.2 ps, on a scan path with no cell between its registers.
+  A top level that times the block flat may read hold a few picoseconds
+  worse; more margin there needs a delay cell and an ECO detailed route.
+* The ``core_clk`` register skew is 120.5 ps at SS, above the 90 ps aimed at
+  in C5; the tree stage adds 7,706 hold cells. The 219 port registers still
+  hang 25 ps after the mean (C1).
+* The ECO's fallback (buffering and an incremental detailed route) has no
+  remedy yet for DRT-1231 (C7); neither route-sixth nor route-seventh needed it.

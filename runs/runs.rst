@@ -307,6 +307,15 @@ blank until the design is routed.
      - 0
      - 0 router markers, DRC and LVS pass
      - 59.31% of 256.176 x 172.800 um
+   * - hold-margin
+     - c333dc1 (ECO), 2b60e08 (views), dc742a3 (sign-off record)
+     - release-1.3's routed database, ECO with the hold buffer repair to 10 ps; SIGNOFF PASS; release 1.4
+     - +31.2 (sign-off, final)
+     - 0
+     - +22.0 (SS), +15.4 (TT), +9.3 (FF), both modes
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 59.37% of 256.176 x 172.800 um
 
 The records:
 
@@ -343,19 +352,20 @@ The records:
 - :doc:`release-1.2`
 - :doc:`release-1.3`
 - :doc:`leaf-move`
+- :doc:`hold-margin`
 
 
 The pictures (``place*.png``) are drawn from the placed database by the
 picture step of ``flow/place.tcl`` with ``flow/layout_image.py``: each cell in
 the colour of its unit and the macros in dark grey. ``place.png``,
 ``congestion.png`` and ``spares.png`` are from run release-1.3, and
-``route.png`` from run leaf-move (the same placement and global route).
+``route.png`` from run hold-margin (the same placement and global route).
 ``route.png`` is drawn from its final database by ``flow/route_picture.tcl``
 and ``flow/route_picture.py``: cells coloured by unit (gates numbered by
 synthesis take the unit of their nearest named neighbour and are drawn
 lighter), the scripted register columns dark, the M8 and M9 straps light blue
-under the cells, and the worst setup path at SS on the extracted parasitics
-(+24.3 ps, ``u_geometry.link_4[0]`` to ``u_geometry.out_rx_x[33]``).
+under the cells, and the worst setup path at SS on the flow's extraction
+(+20.6 ps, from the port ``m_axis_tready`` to ``u_output.skid_data[84]``).
 ``congestion.png`` is the global-route usage over M2 to M7 in 2.7 um tiles,
 drawn by ``flow/congestion_picture.tcl`` and ``flow/congestion_picture.py``.
 ``spares.png`` is drawn by ``flow/spare_map.tcl``: the 90 spare groups on the
