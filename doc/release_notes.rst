@@ -93,13 +93,15 @@ Open in release 1.4:
 * The leaf moves are an ECO after the route; the tree stage does not catch
   them on estimated wires.
 * The ECO's repair reads its own buffered paths high (+10.0 ps in its
-  session, +7.3 ps in a fresh one); the 10 ps margin absorbs it, and the stage
-  does not measure it.
+  session, +7.3 ps in a fresh one). The 10 ps margin is set from one run's
+  gap. The final stage reads hold after the route (+9.3 ps at FF), but no
+  stage fails under the 5 ps aim.
 * ``u_fifo.read_hold`` is reached only by ``make fabric-reset-order``, which
   forces the synchronizers. The bench's twelve runs do not reach it.
 * The SRAM models are typical only; the views model nominal arcs.
-* ``make check-route-repeat`` was not run on this build, and no uninterrupted
-  ``make signoff`` from an empty ``build/`` ran at the release commit.
+* No uninterrupted ``make signoff`` from an empty ``build/`` ran at the
+  release commit. ``make check-route-repeat`` routed this build's global-route
+  database again and gave the same DEF.
 
 Release 1.3
 -----------

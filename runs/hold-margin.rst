@@ -122,9 +122,13 @@ Misses
 - The leaf moves belong in the tree stage; the ECO mends them after the route,
   at the cost of a second ECO route (about 35 to 41 min).
 - The ECO's repair still reads its own buffered paths high: +10.0 ps in the
-  session against +7.3 ps in a fresh one. The 10 ps margin absorbs it here;
-  the stage does not measure it.
-- ``make check-route-repeat`` was not run on this build.
+  session against +7.3 ps in a fresh one. The 10 ps margin is set from one
+  run's gap. The final stage reads hold after the route (+9.3 ps at FF on the
+  flow's extraction, as sign-off), but no stage fails under the 5 ps aim.
+- No uninterrupted ``make signoff`` from an empty ``build/`` ran at the
+  release commit. The stages up to the detailed route are release-1.3's; the
+  route repeat below shows that the longest of them, the detailed route,
+  gives the same DEF again.
 
 Release run
 -----------
@@ -152,3 +156,21 @@ beside the release run, from 09:59 to 10:28 UTC. It passed: ``make check: 16
 passed, 0 failed``. Before the run, it had passed on commit 60ea866 (the
 interface sentence) from 07:31 to 08:00 UTC, beside the first 23 minutes of the
 ECO stage.
+
+Route repeat
+------------
+
+``make check-route-repeat THREADS=8`` at commit f7a54c7 routed this build's
+global-route database (``5_1_grt.odb`` of run release-1.3) a second time, from
+10:38 to 12:18 UTC, beside CI for its first 31 minutes. The route took
+5,937 s (99.0 min) at a 37.2 GB peak. ``flow/compare_routes.py`` compared it
+with the route stage's::
+
+    compare_routes: 77 and 77 router steps
+    compare_routes: every step has the same violation count
+    compare_routes: first DEF sha256 6b403a5194ec1840d59c4ffe833e08a32f90f8ed6b5d3faa108b8c56e750bfdb
+    compare_routes: second DEF sha256 6b403a5194ec1840d59c4ffe833e08a32f90f8ed6b5d3faa108b8c56e750bfdb
+    compare_routes: PASS, the two routes are equal
+
+The bad input, the second log with its first violation count changed, failed
+as it must (``compare_routes: FAIL, the routes part at step 12``).
